@@ -1,0 +1,161 @@
+Design review
+=============
+
+The architecture was reviewed against "Neptunite-SRU requirements" before
+design work began, by working concrete cases through it and recomputing its
+budgets. Rows R1 to R11 are the faults found in the first version of
+"Synonym remap unit: architecture", which now carries their fixes. Rows S1
+to S6 come from a second review of the same kind, on translation changes,
+line counts, replays and port budgets. Their fixes are the remap flush, the
+count limit, the replay reservation and pairing rules and the port budget
+reference. Every fix is part of the specification (the block specification and the
+interface specification).
+
+Bench runs are the testbench tests of the same name, and the two Murphi
+models run under ``make model``. Runs r5 to r17 are the layout and sign-off
+runs recorded in ``runs/``. Whether a covering test passes is recorded with
+the runs and in the sign-off report, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All places are held by sweeps, and an eviction finds count 0 with
+       has_remap set in bank 5. If it waited in the bank for a place, the
+       sweep-done writer could never enter bank 5 to free one, and the
+       reverse map would deadlock.
+     - high
+     - Nothing waits inside a bank. There are 8 places, and an eviction
+       issues only while free places exceed evictions in flight.
+     - ``model/sru_bank_pipeline.m``, bench ``sweeps``
+   * - R2
+     - A fill writes at edge 3, a probe to the same row sets has_remap at
+       edge 4, and a third operation was granted for edge 3. The fill's
+       write finds no free SRAM cycle and is lost. A one-entry buffer also
+       limits throughput to 2.57 operations a cycle.
+     - high
+     - Two-entry write buffer per bank, and the arbiter grants only against
+       free entries, counting every operation that may write.
+     - ``model/sru_bank_pipeline.m``, bench ``same_page``, bench
+       ``workload`` (``reverse_ops_per_cycle`` of at least 2.6)
+   * - R3
+     - A full set holds a live page (count 12) and a page at count 0 under
+       sweep. Naming the swept page as victim makes every fill to the set
+       spin for a whole sweep (up to 16,640 cycles), and an underflowed way
+       held at zero would stay the victim forever.
+     - high
+     - Only LIVE ways (count 1 or more) are victims. With none, the fill is
+       refused at once. Underflow is handled as an ordinary zero.
+     - bench ``victims``, bench ``sweeps``
+   * - R4
+     - A fill for a page under sweep waits at the head of the in-order fill
+       queue for about 230 cycles and blocks every fill behind it.
+     - medium
+     - The fill is refused at once, so the queue moves.
+     - bench ``sweeps``
+   * - R5
+     - With the synonym enable clear, a probe answers no synonym, the fill is
+       refused because the page is live under another leader, and the L2
+       probes again without end.
+     - high
+     - The enable gates only installs and remapped lookup answers.
+       Detection and replays stay on, and the enable resets to 1.
+     - bench ``registers``, bench ``resets`` (``reg_rst_n`` alone in
+       mid-traffic)
+   * - R6
+     - ``rst_n`` falls after an edge, but the ready registers clear only
+       three edges later, so each request port accepts transfers that are
+       then lost without a response.
+     - medium
+     - The reset synchronizers assert at once and force every ready and
+       ``reg_ack`` low from the moment the reset falls.
+     - bench ``resets``
+   * - R7
+     - A gated queue's clock enable stays low during reset, so its
+       synchronous reset never reaches the flops and they leave reset
+       unknown.
+     - medium
+     - ``sru_clock_gate`` ORs the domain reset into its enable.
+     - ``checks/xcheck.sh``, a four-state simulation from reset of the
+       RTL, the synthesized and the final netlist
+   * - R8
+     - The slot grid fixes the width at 374 um, so at 60% utilization the
+       aspect reaches 1.2 or more, and 1.25 to 1.29 with a smaller logic
+       area.
+     - medium
+     - The outline is set from the trial synthesis after the scan swap, the
+       east strip shrinks to 22 um, and the spine height and strip widths
+       are the adjustments.
+     - ``checks/outline.py`` and the floorplan check in CI, run r16
+       (aspect 1.153 at 63.1% utilization)
+   * - R9
+     - Clock ribs at twice the minimum M6 width (0.064 um) violate M6.W.3,
+       which allows only listed widths.
+     - medium
+     - The rib rule uses the legal width of 0.16 um with double spacing.
+     - ``signoff`` DRC on the routed block, run r17
+   * - R10
+     - The 8 um rows beside the macros in each channel get no taps, so about
+       70% of row segments have no tap within reach, and placement fails.
+     - high
+     - The floorplan generator places a tap in every channel row segment,
+       found by query.
+     - ``signoff run --early`` on the placed DEF in CI
+   * - R11
+     - Sixteen per-bank request and result buses of about 140 wires cross
+       the spine at column 6, 2,240 wires against 2,224 to 2,916 tracks.
+     - medium
+     - One broadcast request bus per port with a grant per bank, and one
+       result bus per port, about 420 wires per spine.
+     - global route of runs r5 to r16, without overflow
+   * - S1
+     - A remap entry outlives a change of its own page's translation, so a
+       lookup redirects to a leader that no longer maps to the same page.
+     - high
+     - Remap flush command in CTRL. Software issues it after any translation
+       change and waits for ``flush_busy`` = 0.
+     - bench ``registers``, ``model/sru_messages.m``
+   * - S2
+     - Lines refilled ahead of a queued eviction raise the count past its
+       range, and the 7-bit count wraps.
+     - high
+     - A fill to an own page at count 64 is refused.
+     - bench ``victims``
+   * - S3
+     - Probes issued without reserving replay-queue space find the queue
+       full when the load-store unit holds replays, and a replay is lost.
+     - high
+     - A probe issues only with a replay place reserved, which is returned
+       when the probe finds no synonym.
+     - ``model/sru_bank_pipeline.m``, bench ``backpressure``
+   * - S4
+     - Port delays referred to the ``clk`` pin ignore the clock latency on
+       both sides of the boundary, so input paths sign off with up to the
+       insertion delay of slack that does not exist.
+     - medium
+     - Port delays are referred to the mean clock arrival at the registers
+       through the sign-off command's SDC procedure ``at_mean_arrival``, in
+       the flow, in sign-off and in the delivered SDC.
+     - ``signoff`` timing on the routed block (run r17), and
+       ``signoff run --early`` in CI
+   * - S5
+     - A replay carries only the leading address, so the load-store unit
+       cannot tell which of its misses it belongs to.
+     - high
+     - Replays leave in probe-request order, and the L2 reports each synonym
+       miss in that order, so the two pair one to one.
+     - bench ``backpressure``, bench ``same_page``, ``model/sru_messages.m``
+   * - S6
+     - An eviction to a page already under sweep starts a second sweep of
+       the same slot, whose done write can free the slot after it has been
+       reused.
+     - high
+     - Such an eviction changes nothing, starts no sweep and returns its
+       place. It counts as an error only when its line count is not zero.
+     - bench ``victims``, ``model/sru_messages.m``

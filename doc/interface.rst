@@ -1,0 +1,623 @@
+Synonym remap unit interface
+============================
+
+This is the specification of everything seen at the ports and registers of
+``sru``. The structure behind it is described in the block specification. Widths, field orders and hash functions are those of
+``rtl/sru_pkg.sv``, and figures here assume ``RM_BANKS`` = 16 unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 847 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register clock, 10 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register reset, active low
+   * - ``lookupN_req_valid``, ``lookupN_req_ready``, ``lookupN_req_data``
+     - in, out, in
+     - 1, 1, 58
+     - ``clk``
+     - west
+     - lookup request, N = 0 to 3
+   * - ``lookupN_rsp_valid``, ``lookupN_rsp_ready``, ``lookupN_rsp_data``
+     - out, in, out
+     - 1, 1, 59
+     - ``clk``
+     - west
+     - lookup response
+   * - ``replay_valid``, ``replay_ready``, ``replay_data``
+     - out, in, out
+     - 1, 1, 60
+     - ``clk``
+     - west
+     - replay to the load-store unit
+   * - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_data``
+     - in, out, in
+     - 1, 1, 92
+     - ``clk``
+     - east
+     - fill from the L2
+   * - ``fill_rsp_valid``, ``fill_rsp_ready``, ``fill_rsp_data``
+     - out, in, out
+     - 1, 1, 35
+     - ``clk``
+     - east
+     - fill response
+   * - ``probe_req_valid``, ``probe_req_ready``, ``probe_req_data``
+     - in, out, in
+     - 1, 1, 92
+     - ``clk``
+     - east
+     - miss probe from the L2
+   * - ``probe_rsp_valid``, ``probe_rsp_ready``, ``probe_rsp_data``
+     - out, in, out
+     - 1, 1, 59
+     - ``clk``
+     - east
+     - probe response
+   * - ``evict_req_valid``, ``evict_req_ready``, ``evict_req_data``
+     - in, out, in
+     - 1, 1, 41
+     - ``clk``
+     - east
+     - eviction from the L2 (no response)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``reg_clk``
+     - south
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - south
+     - register acknowledge and read data
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 12
+     - ``clk``, ``reg_clk``
+     - south
+     - scan enable and chain inputs, 0 in functional use
+   * - ``scan_out``
+     - out
+     - 12
+     - ``clk``, ``reg_clk``
+     - south
+     - chain outputs, tied low in the RTL and stitched by the flow
+
+Payloads
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload
+     - Bits
+     - Fields
+   * - lookup request
+     - 58
+     - ``[57:42]`` asid, ``[41:6]`` vpn, ``[5:0]`` line
+   * - lookup response
+     - 59
+     - ``[58]`` remapped, ``[57:42]`` asid, ``[41:6]`` vpn, ``[5:0]`` line
+   * - replay
+     - 60
+     - ``[59:58]`` kind, ``[57:42]`` asid, ``[41:6]`` vpn, ``[5:0]`` line
+   * - fill request, probe request
+     - 92
+     - ``[91:76]`` asid, ``[75:40]`` vpn, ``[39:34]`` line, ``[33:0]`` ppn
+   * - fill response
+     - 35
+     - ``[34]`` victim, ``[33:0]`` ppn
+   * - probe response
+     - 59
+     - ``[58]`` synonym, ``[57:42]`` asid, ``[41:6]`` vpn, ``[5:0]`` line
+   * - eviction request
+     - 41
+     - ``[40:34]`` lines, ``[33:0]`` ppn
+
+The replay kind is ``01`` when the leading asid differs from the probe's
+asid and ``10`` when it is the same. ``00`` is never sent. The line field of
+a fill request is carried and never read.
+
+Handshake
+~~~~~~~~~
+
+Every valid/ready port transfers at a rising ``clk`` edge at which valid and
+ready are both high. Once valid is high, it stays high with its data
+unchanged until the transfer. This holds for the unit as master and is
+required of the environment as master. No valid may depend combinationally
+on the ready that it waits for. While ``rst_n`` is low, every valid and
+ready output of the unit is low, from the moment ``rst_n`` falls.
+
+Reverse-map operations
+----------------------
+
+A page *matches* a way of its set when the way is not FREE and the way's PPN
+equals the request's PPN. The request is the matching way's *own page* when
+the way's leading asid and vpn equal the request's asid and vpn. A LIVE way
+always holds a count from 1 to 64.
+
+Fill
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reverse-map change
+     - Response ``{victim, ppn}``
+   * - matches a LIVE way, own page, count below 64
+     - count + 1
+     - ``{0, req.ppn}``
+   * - matches a LIVE way, own page, count 64
+     - none
+     - refusal ``{1, req.ppn}``
+   * - matches a LIVE way, another page
+     - none
+     - refusal ``{1, req.ppn}``
+   * - matches a SWEEP way
+     - none
+     - refusal ``{1, req.ppn}``
+   * - absent, a FREE way exists
+     - install in the first FREE way (way 0 first): LIVE, count 1, leader =
+       request asid and vpn, has_remap 0
+     - ``{0, req.ppn}``
+   * - absent, no FREE way, at least one LIVE way
+     - none
+     - victim ``{1, way ppn}``, the LIVE way with the smaller count, way 0
+       on a tie
+   * - absent, both ways SWEEP
+     - none
+     - refusal ``{1, req.ppn}``
+
+A refusal and a victim look alike on the wire. The L2 tells them apart by
+comparing the returned PPN with the PPN of its fill. A victim stays LIVE
+until the L2's evictions bring its count to zero.
+
+Probe
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reverse-map change
+     - Response ``{synonym, asid, vpn, line}``
+     - Other effects
+   * - matches a LIVE way, another page
+     - has_remap = 1
+     - ``{1, lead_asid, lead_vpn, req.line}``
+     - replay ``{kind, lead_asid, lead_vpn, req.line}``, and an install
+       that maps ``req.asid`` and ``req.vpn`` to the leader and its slot
+       when ``CTRL.synonym_enable`` is 1
+   * - own page, absent, or SWEEP
+     - none
+     - ``{0, req.asid, req.vpn, req.line}``
+     - none
+
+The replay is sent whether or not ``CTRL.synonym_enable`` is set. The enable
+gates only the install.
+
+Eviction
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reverse-map change
+     - ``count_errors``
+   * - LIVE, ``lines`` = 0
+     - none
+     - no
+   * - LIVE, 0 < ``lines`` < count
+     - count - ``lines``
+     - no
+   * - LIVE, ``lines`` = count
+     - count 0, and FREE when has_remap is 0, else SWEEP with a sweep
+       started
+     - no
+   * - LIVE, ``lines`` > count
+     - as for ``lines`` = count
+     - +1
+   * - SWEEP
+     - none, no second sweep
+     - +1 when ``lines`` is not 0
+   * - absent
+     - none
+     - +1
+
+Lookup
+~~~~~~
+
+The lookup reads the row ``remap_row_of(asid, vpn)`` of remap bank
+``remap_bank_of(asid, vpn)``. It answers ``{1, lead_asid, lead_vpn,
+req.line}`` when all of the following hold, and ``{0, req.asid, req.vpn,
+req.line}`` otherwise:
+
+* the entry is valid and its asid and vpn equal the request's,
+* the entry's slot matches no valid sweep place,
+* ``CTRL.synonym_enable`` is 1,
+* no remap flush is in progress.
+
+Installs and sweeps
+~~~~~~~~~~~~~~~~~~~
+
+An install writes its row unconditionally, replacing any entry there. It is
+dropped instead, and counted in ``installs_dropped``, when its slot matches a
+valid sweep place in the cycle of the check, when a flush is in progress, or
+when the 4-entry install queue is full.
+
+A sweep takes one of 8 places. The eviction port issues an eviction only
+while the free places exceed its evictions in flight, and an eviction that
+starts no sweep returns its place. The walker clears every remap entry whose
+slot matches a valid place. When a place is freed, no remap entry points to
+its slot, and the sweep-done writer has written the reverse-map entry FREE.
+A sweep ends within about 16,640 cycles even under saturating lookups.
+
+Ordering
+--------
+
+Every port returns its responses in its own request order. Replays leave in
+probe-request order, and never before the response of their probe. Between
+ports the order is free, with the exceptions in the table. Operations to one
+reverse-map bank take effect in grant order, and each sees every earlier
+operation to the same page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - fill, probe and eviction to one page in the same cycle
+     - The bank's round robin picks the order. The result equals applying
+       them one at a time in that order, and any order is allowed. A test
+       checks against a model applied in the unit's grant order, or accepts
+       every permutation.
+   * - operations to one page on different ports in different cycles
+     - They take effect in grant order, which need not be the order in which
+       the ports accepted them. An L2 that needs an order waits for the
+       first response before it sends the second. Evictions have no
+       response, so a fill may overtake an eviction of the same page. A fill
+       at a count of 64 is refused, which keeps the count in range.
+   * - operations to one reverse-map bank, other pages
+     - One grant a cycle. The others wait in their queues and count as
+       conflict stalls.
+   * - back-to-back operations to one set and way
+     - Each sees every earlier granted operation, through the write-buffer
+       bypass.
+   * - a fill and the sweep-done write to one set
+     - Grant order. A fill granted first sees SWEEP, and one granted later
+       sees FREE.
+   * - lookups on different ports to one remap bank
+     - Round robin. The order of answers between ports is free.
+   * - a lookup and an install to one remap row
+     - A lookup granted after the install sees it, one granted before does
+       not. In the same cycle the install is granted first. Both answers are
+       correct.
+   * - two installs to one remap row
+     - The later grant replaces the earlier.
+   * - an install and a sweep of its slot
+     - The install is dropped when the place is valid at its check. An entry
+       written before the place became valid is cleared by the walker before
+       the place is freed.
+   * - a lookup and a sweep of its entry's slot
+     - Not remapped once the place is valid. Before, the lookup may answer
+       remapped.
+   * - lookups, installs, the walker and a flush at one remap bank
+     - Init and flush first, then installs, then lookups in round robin,
+       then the walker. After 64 cycles without a slot the walker goes
+       ahead of installs and lookups.
+   * - a CTRL write and traffic
+     - The new enables take effect in the ``clk`` domain within 4 ``clk``
+       cycles after the ``reg_clk`` edge that writes CTRL. Operations in that
+       window may see either value.
+   * - a reset and a register transfer
+     - See Resets.
+
+Latency and throughput
+----------------------
+
+Lookup latency is the number of ``clk`` edges from the edge that transfers the
+request (edge 0) to the first edge at which the response can transfer. It is 6
+cycles (``rsp_valid`` rises after edge 5) when the port's request queue is
+empty, the response is accepted at once and no other requester wins the remap
+bank in the arbitration cycle. Fill and probe responses take the same 6 cycles
+under the same conditions with a free write-buffer entry.
+
+Each port accepts at most one request a cycle. With every port saturated on
+uniformly random pages and every response accepted at once, the unit
+sustains at least 3.0 lookups a cycle over the four lookup ports and at
+least 2.6 reverse-map operations a cycle over the fill, probe and eviction
+ports. A lookup port holds 4 requests and 8 responses, and a request issues
+only with a response credit, so a port whose responses are held stops
+accepting once its request queue is full.
+
+The reverse-map figure holds for traffic in which about 1% of probes find a
+synonym, as in the testbench's workload run. A synonym adds an install at a
+remap bank and a replay, and with 5% of probes finding one the testbench
+measured 2.52 to 2.58 operations a cycle, below the 2.6 target.
+
+Backpressure on a response stalls only that port. A held ``replay_ready``
+also stalls the probe port, because a probe issues only with a reserved
+place in the 8-entry replay queue. The place is returned when the probe
+finds no synonym. Evictions wait while every free sweep place is reserved,
+so with 8 sweeps running the eviction port stops until one of them ends.
+
+Obligations of the neighbours
+-----------------------------
+
+The L2 controller must:
+
+* probe before it fills a missing line,
+* tell a refusal from a victim by the returned PPN, evict the victim page's
+  lines and fill again after a victim, and drop the line and probe again
+  later after a refusal,
+* report in every eviction the number of that page's lines that it removed,
+* report each synonym miss to the load-store unit in the order of the probe
+  responses.
+
+The load-store unit must:
+
+* accept replays without waiting for any other port,
+* pair the replays, which leave in probe-request order, one to one and in
+  order with the synonym misses that the L2 reports,
+* hold its lookup and replay handshakes as above.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The master
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable, and holds them until ``reg_ack`` rises. The unit raises ``reg_ack``,
+with ``reg_rdata`` valid while ``reg_ack`` is high for a read. The master
+then drops ``reg_req``, the unit drops ``reg_ack``, and the master may raise
+``reg_req`` again only after ``reg_ack`` is low.
+
+Addresses are byte addresses, word aligned, and ``reg_addr[1:0]`` is ignored.
+Unmapped addresses read 0, ignore writes and are acknowledged. Writes to
+read-only registers are ignored. ID and CTRL are answered in the ``reg_clk``
+domain. STATUS, counters and CTRL commands cross to ``clk`` by a level
+handshake, and a command has taken effect in the ``clk`` domain when
+``reg_ack`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5352_0110
+     - ``[31:16]`` 0x5352, ``[15:8]`` version 0x01, ``[7:0]`` ``RM_BANKS``
+       (0x5352_0108 at 8 banks)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0003
+     - control, below
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - ``[0]`` init_done, ``[1]`` flush_busy
+   * - 0x040 + 4k
+     - counter k, k = 0 to 11
+     - RO
+     - 0
+     - 32-bit event count, wrapping
+
+.. list-table:: CTRL
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - synonym_enable
+     - 1
+     - gates remap installs and remapped lookup answers
+   * - 1
+     - counter_enable
+     - 1
+     - counters count while 1
+   * - 2
+     - counter_clear
+     - 0
+     - write 1 clears every counter, reads 0
+   * - 3
+     - remap_flush
+     - 0
+     - write 1 starts a flush unless one is running, reads 0
+   * - 31:4
+     -
+     - 0
+     - read 0
+
+Every CTRL write sets bits 0 and 1 from the written data, so a command write
+must carry the enables that are wanted. CTRL is reset by ``reg_rst_n`` and
+reaches ``clk`` through synchronizers.
+
+Counters
+~~~~~~~~
+
+Each counter adds its events while ``counter_enable`` is 1. A counter read
+is exact once the ports are idle and every response has been accepted.
+While traffic runs, a read may omit the events of the last few cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Address
+     - Counter
+     - Event
+   * - 0
+     - 0x040
+     - lookups
+     - lookup request accepted
+   * - 1
+     - 0x044
+     - remap_hits
+     - lookup response with remapped 1
+   * - 2
+     - 0x048
+     - fills
+     - fill response
+   * - 3
+     - 0x04C
+     - fill_victims
+     - fill response with victim 1, refusals included
+   * - 4
+     - 0x050
+     - probes
+     - probe response
+   * - 5
+     - 0x054
+     - synonyms
+     - probe response with synonym 1
+   * - 6
+     - 0x058
+     - installs_dropped
+     - install not written (queue full, slot under sweep, flush in
+       progress, or queued when a flush started)
+   * - 7
+     - 0x05C
+     - evictions
+     - eviction resolved at its bank
+   * - 8
+     - 0x060
+     - count_errors
+     - eviction counted as an error in the eviction table
+   * - 9
+     - 0x064
+     - sweeps_started
+     - eviction that moves a way to SWEEP
+   * - 10
+     - 0x068
+     - sweeps_done
+     - sweep place freed
+   * - 11
+     - 0x06C
+     - conflict_stalls
+     - per cycle, the number of lookup and L2 port queue heads that were
+       valid, had their credits and were not granted
+
+Remap flush
+-----------
+
+Writing CTRL with ``remap_flush`` = 1 starts a flush if none is running and
+init has finished. A flush written during init is ignored, because init clears
+the remap rows as well. The flush drops every queued install and clears every
+row of every remap bank, one row a cycle in all banks in parallel, in 256
+cycles (512 at ``RM_BANKS`` = 8). Until it ends, every install is dropped, the
+remap banks grant nothing else, and ``STATUS.flush_busy`` reads 1. Lookups
+wait in their queues, and the lookup ports stay ready until their queues fill.
+Lookups accepted after the flush ends answer from the cleared table.
+
+A remap entry is only correct while both pages keep their translations.
+After any change of a translation, software must therefore write
+``remap_flush`` = 1 and poll STATUS until ``flush_busy`` reads 0 before it
+uses the new translation. The flush has started when ``reg_ack`` rises for
+its write, so the first STATUS read after it cannot miss the flush.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Each passes a synchronizer that asserts the domain reset as soon as
+its input falls and releases it after 2 edges of its clock. All other flops
+are reset synchronously, and clock gates are enabled during reset. The
+clock of a domain must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` periods
+     - Clears every queue and pipeline (requests in flight are lost without
+       a response), the reverse map and remap table (by init), the counters
+       and STATUS. CTRL is kept.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` periods
+     - ``reg_ack`` falls at once, CTRL returns to its reset value (so
+       ``synonym_enable`` goes to 1) and the register side forgets its
+       transfer. Traffic on the ``clk`` ports continues.
+   * - both
+     - both of the above
+     - Everything is reset. The two may be released in any order.
+
+The minimum lengths are enough because the domain reset is asserted
+asynchronously and every other flop needs only one clock edge with it
+asserted. Four periods leave that edge after the reset has spread through
+its buffer tree, with margin. The clock-side acknowledge of the register
+crossing falls within 3 ``clk`` cycles of the request falling, well inside
+4 ``reg_clk`` periods, so the register side leaves reset with the crossing
+idle. The tables are cleared after release, by init, so their size does not
+set the length.
+
+No port accepts a transfer while the logic behind it is in reset. Request
+readys are low while ``rst_n`` is low and during init, and ``reg_ack`` is
+low while ``reg_rst_n`` is low. After ``rst_n`` rises, the synchronizer
+releases after 2 ``clk`` edges and init clears every macro in 256 cycles
+(512 at ``RM_BANKS`` = 8). The request readys then rise, no later than 270
+``clk`` cycles after ``rst_n`` rises (526 at 8), and ``STATUS.init_done``
+reads 1. A request presented in the first cycle after a reset ends is held
+by its master and served when the port becomes ready.
+
+.. list-table:: Register transfer during a reset
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` alone during a STATUS, counter or command access
+     - The access waits until the ``clk`` domain is out of reset and then
+       completes once. A read returns the value after the reset. A command
+       write may take effect once or twice. ``reg_ack`` is never lost or
+       duplicated.
+   * - ``rst_n`` alone during an ID or CTRL access
+     - Not affected.
+   * - ``reg_rst_n`` alone during any access
+     - The transfer is abandoned and ``reg_ack`` falls at once. The ``clk``
+       side sees the request level fall and drops its acknowledge. A command
+       write in flight may or may not have taken effect.
+   * - ``reg_req`` held high through ``reg_rst_n``
+     - After the reset the request is served as a new transfer.

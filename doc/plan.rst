@@ -1,0 +1,653 @@
+Synonym remap unit specification
+================================
+
+The synonym remap unit (``sru``) detects synonyms in a core whose L1 and L2
+caches are both virtually tagged. A synonym is a pair of virtual pages that
+map to one physical page. The unit keeps a reverse map from every physical
+page resident in the L2 to its leading virtual page and a count of its
+resident lines, and a remap table of the synonyms it has seen. Later accesses
+to a known synonym are redirected to the leading virtual page.
+
+Every core has one unit, placed between the load-store unit (west, abutting)
+and the L2 controller (east). The block is hardened as one flat level on
+ASAP7 with an 847 ps core clock (``clk``) and a 10 ns register clock
+(``reg_clk``). This document is the reference for every limit. It refines
+"Synonym remap unit: architecture" and meets "Neptunite-SRU requirements",
+and where it differs from the architecture, this document holds. Ports,
+registers and the rules seen at them are given in the interface
+specification.
+
+Operation
+---------
+
+The load-store unit sends every miss of its queue to one of four lookup
+ports. A lookup that hits a valid remap entry returns the leading address
+(remapped), and any other lookup returns its own address unchanged.
+
+The L2 probes the reverse map on each miss before it fills. When the
+missing line's physical page is live under another virtual page, the probe
+answers synonym with the leading address, the unit installs a remap entry
+for the requesting page, and it sends the load-store unit a replay carrying
+the leading address. Fills count lines into a page and evictions count them
+out. A fill that finds its set full is answered with a victim page, whose
+lines the L2 evicts before it fills again.
+
+When a page's count reaches zero and a remap entry may point to it, a sweep
+clears every remap entry that points to the page's reverse-map slot before
+the slot is freed. A walker visits the remap rows in bank cycles that
+lookups and installs leave idle.
+
+Address formats
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Notes
+   * - ``asid``
+     - 16
+     - address space identifier
+   * - ``vpn``
+     - 36
+     - 48-bit virtual address, 4 KB pages
+   * - ``line``
+     - 6
+     - 64-byte line within the page
+   * - ``va_line``
+     - 42
+     - ``{vpn, line}``
+   * - ``ppn``
+     - 34
+     - 46-bit physical address
+   * - ``count``, ``lines``
+     - 7
+     - 0 to 64 lines of a page
+
+The reverse-map bank of a page is ``rm_bank_of(ppn)``, the XOR of the low
+``RM_BANK_BITS`` bits of the PPN with the bits starting at bit 12, and its
+set is ``rm_set_of(ppn) = ppn[11:RM_BANK_BITS]``. The remap index is the XOR
+of ``vpn[10:0]``, ``vpn[21:11]``, ``vpn[32:22]`` and ``asid[10:0]``. Its low
+``REMAP_BANK_BITS`` bits select the remap bank and the rest select the row.
+These functions, the field orders and the entry layouts are fixed in
+``rtl/sru_pkg.sv``.
+
+Memories
+--------
+
+Every memory is the kit macro ``fakeram_256x128`` (16.72 x 84.0 um, 256 rows
+of 128 bits, single port, no write mask, 218 ps read, 50 ps input setup),
+behind the wrapper ``sru_sram``. The macro model is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Banks
+     - Organization
+     - Macros
+     - Entry (bits)
+   * - reverse map
+     - ``RM_BANKS`` = 16
+     - 2 ways of 256 sets a bank, 8,192 pages
+     - 32
+     - ``rm_entry_t``: state, has_remap, count, full PPN tag, leading asid
+       and vpn (96)
+   * - remap table
+     - ``RM_BANKS`` / 2 = 8
+     - direct mapped, 256 rows a bank, 2,048 entries
+     - 8
+     - ``remap_entry_t``: valid, asid, vpn, leading asid and vpn,
+       reverse-map slot (118)
+
+A reverse-map entry is FREE, LIVE or SWEEP. The slot of a page is its bank,
+set and way (13 bits at 16 banks). A remap entry stores the full asid and vpn
+as its tag, since the index is a fold that many pages share.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - ``sru_lookup_port``
+     - ``gen_lookup[p].u_lookup_port``
+     - 4-entry request queue issued in order, 8-entry response queue with
+       issue credits
+   * - ``sru_lookup_xbar``
+     - ``u_lookup_xbar``
+     - arbitration at each remap bank, broadcast request bus per port,
+       result bus per port
+   * - ``sru_remap_bank``
+     - ``u_lookup_xbar.gen_remap_bank[b].u_remap_bank``
+     - SRAM access, tag and sweep-set compare, walker clear, install write
+   * - ``sru_l2_port``
+     - ``u_fill_port``, ``u_probe_port``, ``u_evict_port``
+     - 4-entry request queues, 8-entry response queues with credits, replay
+       places for probes, sweep places for evictions
+   * - ``sru_rm_xbar``
+     - ``u_rm_xbar``
+     - arbitration at each reverse-map bank with write-buffer credits
+   * - ``sru_rm_bank``
+     - ``u_rm_xbar.gen_rm_bank[b].u_rm_bank``
+     - two-way read, compare, count update, 2-entry write buffer with bypass
+   * - ``sru_install``
+     - ``u_install``
+     - 4-entry install queue and 8-entry replay queue
+   * - ``sru_sweep``
+     - ``u_sweep``
+     - 8 sweep places, walker row pointers, sweep-done writer
+   * - ``sru_init``
+     - ``u_init``
+     - clears every macro after reset and runs the remap flush
+   * - ``sru_regs``
+     - ``u_regs``
+     - register file on ``reg_clk`` and the register crossing
+   * - ``sru_reg_bridge``
+     - ``u_regs.u_bridge``
+     - ``clk`` side of the crossing, STATUS and counter reads, command pulses
+   * - ``sru_counters``
+     - ``u_regs.u_counters``
+     - event counters on ``clk``
+   * - ``sru_reset_sync``
+     - ``u_rst_sync``, ``u_reg_rst_sync``
+     - reset synchronizers
+   * - ``sru_sram``, ``sru_clock_gate``, ``sru_sync``
+     - inside the units
+     - macro, clock gate and synchronizer wrappers
+
+A lookup enters its port's queue in the west strip, is granted by the
+arbiter of its remap bank, travels on the port's request bus to the bank and
+returns on the port's result bus. Each port drives one request bus that
+every bank sees, and each bank gets a grant, so the spines carry one bus per
+port rather than one per bank.
+
+Fills, probes and evictions enter the three L2 ports in the east strip and
+are granted at their reverse-map bank in the same way. A probe that finds a
+synonym sends its result to ``sru_install``, which queues the remap install
+(routed to the remap bank of the requesting page) and the replay to the
+load-store unit. An eviction that brings a remapped page to zero takes a
+sweep place. The walker then clears the matching remap entries, and the
+sweep-done writer frees the reverse-map entry through the ordinary bank
+arbitration.
+
+Nothing waits inside a bank. Every requester is granted only when all that
+it needs downstream is reserved (response credit, write-buffer entry, replay
+place, sweep place), so a bank pipeline never stalls after its grant.
+
+Pipelines
+---------
+
+Lookup
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+     - Registered at
+   * - edge 0
+     - west strip
+     - request accepted into the port's request queue
+     - edge 0
+   * - 0
+     - west strip
+     - head issues with a response credit, and each remap bank arbitrates
+     - grant and request bus, edge 1
+   * - 1
+     - spine and channel
+     - request bus to the bank, bank selects the granted port into the
+       SRAM pins
+     - SRAM, edge 2
+   * - 2
+     - remap bank
+     - read, tag compare, sweep-set compare
+     - result, edge 3
+   * - 3
+     - spine
+     - result bus of the port (AND-OR over banks) to the west strip
+     - edge 4
+   * - 4
+     - west strip
+     - select into the response queue and output register
+     - edge 5
+   * - 5
+     - port
+     - ``rsp_valid`` high
+     - accepted at edge 6
+
+The lookup latency is therefore 6 cycles without a bank conflict, for every
+bank from every port. The remap-bank arbiter serves init and flush above
+all, then installs, then the four ports in round robin, then the walker. After
+64 cycles without a slot the walker goes ahead of installs and lookups, and
+an install to that bank waits a cycle at the head of the install queue.
+
+Reverse-map operation
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+     - Registered at
+   * - edge 0
+     - east strip
+     - request accepted into the port's request queue
+     - edge 0
+   * - 0
+     - east strip
+     - head issues with its credits, and each bank arbitrates over fill, probe,
+       eviction and the sweep-done writer, only with a free write-buffer
+       entry
+     - grant, edge 1
+   * - 1
+     - spine and channel
+     - request to the bank
+     - both way macros, edge 2
+   * - 2
+     - reverse-map bank
+     - read, bypass from the write buffer, compare, compute the new entry
+     - write buffer, edge 3
+   * - 3
+     - spine
+     - result to the east strip
+     - edge 4
+   * - 4
+     - east strip
+     - port output register
+     - edge 5
+   * - 5
+     - port
+     - ``rsp_valid`` high
+     - accepted at edge 6
+
+The write buffer holds two entries. It drains one entry to its way's macro
+in any cycle with no read at that bank, and a read of a buffered row takes
+the youngest buffered copy. The arbiter counts every granted operation not
+yet in the buffer against the free entries, since fills, evictions and
+probes (which set has_remap) can all write. At ``RM_BANKS`` = 8 a drain may
+also use the stacked macro that a read leaves idle. A probe synonym reaches
+the install and replay queues, which sit one to two cycles from the west
+strip.
+
+Init, flush and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, ``sru_init`` writes zero to every row of all
+40 macros in parallel, in 256 cycles (512 at ``RM_BANKS`` = 8). The remap
+flush clears every remap row in the same way, one row a cycle in each remap
+bank, in ``2^REMAP_ROW_BITS`` = 256 cycles (512 at 8). A sweep needs 256 row
+visits in every remap bank. With lookups saturating a bank, the walker takes
+a forced slot every 65 cycles, so a sweep ends within about 16,640 cycles.
+
+Throughput and sizing
+---------------------
+
+Each port issues at most one request a cycle. With every port saturated on
+uniformly random pages, a queueing estimate gives about 3.27 lookups a cycle
+(4 in-order ports over 8 remap banks) and about 2.73 reverse-map operations
+a cycle (3 ports over 16 banks, two-entry write buffers, every operation
+counted as a write). The targets are 3.0 and 2.6, so both margins are under
+10%. The testbench workload run measures them (``lookups_per_cycle`` and
+``reverse_ops_per_cycle``). If either falls short, a port will issue a
+younger request to a free bank and restore the order in its response queue.
+
+``RM_BANKS`` (in ``sru_pkg``) sets the reverse-map bank count, 16 as planned
+and accepted from 8 to 16. Remap banks are always half that number. At 8,
+each bank stacks its macros two deep (``STACK`` = 2), so capacity and macro
+count are unchanged. The logic shrinks by about a third, and throughput
+falls to about 2.5 lookups and 2.4 operations a cycle, below the targets.
+The throughput targets therefore apply at 16 banks.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The macros take 40 x 16.72 x 84.0 = 56,180 um2. The logic is about 84,000
+cells, with an area of about 14,000 um2 after the scan swap, a quarter of
+the macro area. Both logic figures are the plan's estimates and will be
+replaced by the trial synthesis. Utilization counts cells and macros against
+the core area.
+
+Outline
+~~~~~~~
+
+A bank block holds two macros facing each other across a 12 um logic
+channel, so a slot is 2 x 16.72 + 12 = 45.44 um wide and 84 um tall. Three
+rows of seven slots with a 22 um strip at the west and east edges give a
+width of 7 x 45.44 + 2 x 22 = 362.08 um. The height is 3 x 84 + 2 s, where s
+is the spine height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Spine (um)
+     - Outline (um)
+     - Aspect
+     - Utilization
+   * - spines at 40 um
+     - 40.0
+     - 362.08 x 332.0
+     - 1.09
+     - 58.4% at 14,000 um2 of logic
+   * - 60% at the estimated logic area (plan's estimate)
+     - 35.5
+     - 362.08 x 323.0
+     - 1.12
+     - 60%
+   * - narrowest spine
+     - 30.0
+     - 362.08 x 312.0
+     - 1.16
+     - 60% at 11,600 um2 of logic
+   * - widest spine
+     - 50.0
+     - 362.08 x 352.0
+     - 1.03
+     - 60% at 20,300 um2 of logic
+   * - ``RM_BANKS`` = 8, strips of 16.1 um
+     - 30.0
+     - 350.3 x 312.0
+     - 1.12
+     - 60% at 9,400 um2 of logic
+
+At 60% the core area is (56,180 + A) / 0.6 for a logic area A. The spine
+height is the first adjustment and is kept between 30 and 50 um, which
+covers logic areas from about 11,600 to 20,300 um2 at the nominal width.
+Outside that range the strips change, between 12 and 40 um, and the aspect
+stays between 1.03 and 1.16 throughout. Each spine carries about 420 signal
+wires, and even a 30 um spine offers about 620 horizontal tracks on M4
+(48 nm pitch) and 470 on M6 (64 nm pitch).
+
+The outline is set from the trial synthesis's cell area after the scan swap
+and is fixed at RTL freeze. The floorplan generator snaps slots, strips and
+spines to the placement grid, which turns the plan's estimate into
+362.34 x 322.92 um.
+
+Stage budgets at SS
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM view is typical only, so its arcs carry a 10% derate, which makes
+the 218 ps read 240 ps and the 50 ps setup 55 ps. Buffered wire at SS costs
+about 0.6 ps/um (150 ps for 250 um). All figures are the plan's estimates
+against the 847 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Margin (ps)
+   * - lookup read (cycle 2)
+     - read 240, tag and sweep compare and select 200, setup, uncertainty
+       and skew 80
+     - 327
+   * - reverse-map update (cycle 2)
+     - read 240, bypass 40, compare 120, count 100, select 50, setup 55
+     - 242
+   * - request and result wire (cycles 1 and 3)
+     - 250 um of wire 150, the rest for launch, bank select and capture
+     - over 500
+
+The 5% OCV derate takes about 30 ps of the reverse-map update margin. Read
+data leave a macro along its whole 84 um pin edge, so the far bits cross up
+to 84 um of channel inside the compare budget. The farthest reverse-map bank
+channel (column 1) lies about 272 um from the east pins, about 165 ps of
+wire, and the remap banks lie within about 90 um of the west pins.
+
+The west ports leave 847 - 340 = 507 ps inside the block for each input and
+output path, and the east ports 847 - 420 = 427 ps. Port registers are
+placed in the strips.
+
+Floorplan
+---------
+
+Slots
+~~~~~
+
+Rows are numbered from the south and columns from the west.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - north
+     - remap
+     - RM
+     - RM
+     - RM
+     - RM
+     - RM
+     - RM
+   * - middle
+     - remap
+     - remap
+     - RM
+     - RM
+     - RM
+     - RM
+     - RM
+   * - south
+     - remap
+     - RM
+     - RM
+     - open
+     - RM
+     - RM
+     - RM
+
+A remap slot holds two remap banks (one macro each) and a reverse-map (RM)
+slot holds one reverse-map bank (way 0 and way 1). The open slot holds the
+clock entry, the register block, sweep and init logic. At ``RM_BANKS`` = 8
+a bank spans the two macros of a slot pair. The assignment of bank numbers
+to slots is free, since every bank has the same latency.
+
+The macro pins lie on one long edge, with clock, address and control at one
+end and read data spread along the edge. Every macro faces its channel, and
+its control end faces a spine. South and middle row macros keep their kit
+orientation in y, so their control ends face the spine above them, and north
+row macros are flipped in y to face the spine below them. The west macro of
+each block is mirrored in x.
+
+The platform halo leaves 8 um of rows in each channel. The stock tap step
+skips these, so the floorplan generator places a tap in every channel row
+segment.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - west
+     - lookup 0 to 3, replay
+     - the two spine mouths, on M4 and M6
+   * - east
+     - fill, probe, eviction
+     - the two spine mouths, on M4 and M6
+   * - south
+     - clocks, resets, register port, scan
+     - below column 3, on M5
+
+Signals use M1 to M7. Horizontal routes over macros use only M6, so east-west
+buses run in the spines and north-south links run over macros on M5 and M7.
+M8 and M9 carry the chip grid. The floorplan is written by a Python
+generator that finds macros by query on their instance names, for example
+``u_rm_xbar.gen_rm_bank[5].u_rm_bank.u_way1.gen_macro[0].u_macro``.
+
+Clocking
+--------
+
+One ``clk`` pin sits at the south edge of column 3. A root buffer at the
+pin drives two trunk buffers in the column 3 channel, one halfway up to the
+south spine and one at the south spine, which feeds the north spine. At each
+spine three buffers at the trunk drive a west, a centre and an east branch
+buffer, placed in the middle of the columns that they serve, so that no
+buffer drives more than about 110 um of wire. Every bank channel and strip
+has a tap buffer for its registers and one for its clock gates, hung on the
+branch of its spine, and the empty slot has its own pair on the centre
+branch of the south spine. All taps therefore lie five buffers from the pin.
+The trunk and branch nets use a non-default rule of 0.16 um width on M6 (M6
+allows only listed widths) with double spacing, and clock nets route on M5
+to M7.
+
+The tree builder grows a local tree on every tap net and behind every clock
+gate. The registers behind one gate can lie far apart, for example a bank's
+result registers between the bank and the east ports, so the layout copies
+a gate for each further tap that holds at least 12 of its registers, and
+moves each gate among the registers that it keeps. After the tree is built,
+leaves that arrive early get delay buffers until they lie within 12 ps of
+the arrival that 97% of the leaves reach, and each macro clock pin gets a
+buffer on the nearest register tap. The macro pins are held off the tree
+while it is built, because the tree builder would otherwise give them a
+tree of their own that runs far ahead of the flops.
+
+The farthest sinks lie near the north corners of the strips, about 180 um
+across and 316 um up from the pin, so the longest source-to-sink path is
+about 500 um. The insertion delay from the ``clk`` pin to every flop and
+macro clock pin must not exceed 380 ps at SS. ``checks/insertion_delay.sh``
+reports it at SS and FF from the extracted final layout, with the late
+derate of the constraints, as worst, mean and spread.
+
+``reg_clk`` enters beside ``clk`` and has its own small tree for the register
+block. Clock gates (``sru_clock_gate`` around ``ICGx1_ASAP7_75t_L``) gate
+each queue, bank pipeline register group and counter group. Their test
+enable is ``scan_en``, and the domain reset is ORed into the enable, so a
+gated group is clocked during reset.
+
+Power grid
+----------
+
+The grid runs M1 and M2 followpins, straps on M5, M6 and M7, and the chip
+grid's M8 and M9 straps, which the block carries over its own outline. Macro
+M4 supply pins join the M5 straps over each macro. Vias from M6 up follow
+the kit's cut pitches.
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the typical
+corner (0.70 V). It is computed at the workload's power, with 2.5 mW for
+each macro (100 mW for 40), since the macro models carry no power. The
+supply is fed at bump sites on M9. As a stated assumption of this
+specification, each rail's bumps lie on a 50 um pitch under 16 um pads,
+which gives about 42 feed points per rail over the outline.
+
+Test
+----
+
+Full scan runs in 12 chains. Chains 0 to 10 are on ``clk`` and balanced,
+and chain 11 holds the ``reg_clk`` flops. Flops are swapped to scan flops
+after the floorplan and stitched by location after global placement.
+
+Every flop is on a chain except the four flops of the two reset
+synchronizers. These are ``DFFASRHQNx1_ASAP7_75t_L`` cells with an
+asynchronous set and reset, for which the kit has no scan equivalent, and
+they must hold the domain resets released while the chains shift. No chain
+ends on the first stage of a synchronizer, because the last flop drives
+``scan_out`` directly and a first stage may be metastable right after
+capture.
+
+SRAM chip enables are held off while ``scan_en`` is high. Shift runs at
+100 MHz on both clocks.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - Port delays
+   * - ``func``
+     - 847 ps
+     - 10 ns, asynchronous
+     - 0
+     - west 340 ps, east 420 ps, register and scan ports 50% of their
+       clock
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - every port 50% of its clock
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock in both
+modes. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also
+at FF. Port delays are referred to the mean clock arrival at the block's
+registers, not to the ``clk`` pin. The minimum input and output delays are
+zero. Paths between ``clk`` and ``reg_clk`` pass only through the
+synchronizers and the held data of the register crossing. In ``func`` they
+are bounded by a maximum delay of one ``clk`` period (10 ns in ``shift``)
+with no hold check. The asynchronous assertion of each reset is bounded the
+same way, so that it reaches every ready, valid and ``reg_ack`` output it
+gates within one period of its clock (10 ns for ``reg_rst_n``). The
+constraints are ``constraints/sru_func.sdc`` and
+``constraints/sru_shift.sdc``.
+
+The block is one flat level with no hardened sub-blocks, so the flat timing
+that sign-off reports on the routed block is its complete timing.
+
+Protocol models
+---------------
+
+The message rules and the reverse-map bank pipeline are model-checked in
+Murphi at the smallest sizes at which requests collide, and ``make model``
+runs them. Both check ownership (one way per page, lines only under the
+leading page), counts, the remap table (every valid entry names a live or
+swept slot of its own page) and freedom from deadlock.
+
+``model/sru_messages.m`` applies every reverse-map operation atomically at
+its grant, in any order between the ports, and treats a message that a state
+does not expect as an error. Configuration 0 has two virtual pages on one
+physical page in a two-way set, for synonyms and sweeps. Configuration 1
+adds a third virtual page on a second physical page and keeps one way, so
+that fills meet victims and refusals under sweep. The model includes one
+flush and one clearing and setting of the synonym enable. It leaves out the bank
+pipeline, the number of banks, the register port and the resets.
+
+``model/sru_bank_pipeline.m`` holds one reverse-map bank and one remap bank
+cycle by cycle: the two-stage read, the two-entry write buffer with its
+bypass and drain, the arbiter with its write-buffer credits, the install and
+replay queues, two sweep places, the walker, which takes a slot by force
+after two cycles without one (64 in the design), and the sweep-done
+writer. Pages hold at most one line. It
+leaves out the other banks, the port queues beyond their heads, the flush and
+the lookup answers.
+
+One decision rests on timing that the message model cannot see. A sweep
+may end only after every install that was queued before its place became
+valid has reached its remap bank. Without that bound the model finds this
+trace: a probe finds a synonym and queues an install, the page's last line
+is evicted and a sweep starts, the walker visits every row, and the
+sweep-done writer frees the slot while the install still waits, so the
+install then writes an entry that points to a free slot. In the design an
+install reaches its bank within a few cycles, because installs come first at
+remap-bank arbitration and the install queue holds 4 entries, while a sweep
+needs 256 row visits in every remap bank. The model therefore keeps the
+bound.
+
+Both configurations of both models pass under ``make model``, each in under
+five minutes. The state counts and the broken rules that show the checks are
+not vacuous are listed in "Models", section Results.
