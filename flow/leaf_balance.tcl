@@ -1,0 +1,59 @@
+# Each local tree is balanced on its own, and a register behind a clock gate
+# sees the gate and its tree on top of the tap's. Leaf nets that arrive early
+# get a delay buffer a round ahead of their driver, until they come within a
+# tolerance of the arrival that nearly every leaf reaches. The leaf drivers
+# that the tree builder sized stay in place, since a small buffer in front
+# of many registers is slow and far off its estimate once routed.
+proc leaf_means {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter is_register_clock] {
+    dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {net values} $arrivals {
+    lappend means [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return [lsort -real -index 1 $means]
+}
+
+proc balance_leaves {} {
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_* [$inst getName]] && [$inst isDoNotTouch]} {
+      dict set fixed [$inst getName] 1
+    }
+  }
+  estimate_parasitics -placement
+  set means [leaf_means]
+  set target [lindex $means [expr {int(0.97 * ([llength $means] - 1))}] 1]
+  set tolerance 12.0
+  set added 0
+  for {set round 0} {$round < 16} {incr round} {
+    set inserted 0
+    foreach leaf $means {
+      lassign $leaf net mean
+      if {$target - $mean < $tolerance} {
+        continue
+      }
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set driver_input [get_pins -quiet "[get_full_name $driver]/A"]
+      if {[llength $driver_input] == 0} {
+        set driver_input [get_pins -quiet "[get_full_name $driver]/CLK"]
+      }
+      if {[dict exists $fixed [get_full_name $driver]] || [llength $driver_input] != 1} {
+        set loads [get_pins -of_objects [get_nets $net] -filter "is_register_clock"]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $loads -buffer_name clock_delay -net_name clock_delay
+      } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $driver_input -buffer_name clock_delay -net_name clock_delay
+      }
+      incr inserted
+    }
+    if {$inserted == 0} {
+      break
+    }
+    incr added $inserted
+    estimate_parasitics -placement
+    set means [leaf_means]
+  }
+  utl::info FLW 944 [format "Leaf balance: %d delay buffers in %d rounds, target %.1f ps." $added $round $target]
+}

@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# macro clock pins onto the register tree
+# The tree was built without the SRAM clock pins, since the tree builder
+# would give them a macro tree of their own that runs far ahead of the flops.
+# Each pin gets a buffer of its own on the nearest register tap, and the leaf
+# balance below brings it level with the registers.
+set taps {}
+foreach net [$block getNets] {
+  if {[string match clock_tap_*_net [$net getName]] && ![string match clock_tap_gates_* [$net getName]]} {
+    lappend taps [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
+  }
+}
+set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
+foreach name $::env(SRU_MACRO_CLOCK_PINS) {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "clock_macro_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block "clock_macro_${index}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  incr index
+}
+utl::info FLW 945 "$index macro clock pins joined the register taps."
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] leaf_balance.tcl]
+balance_leaves
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# constraints against the built tree
+# The port budgets count from the mean arrival of the tree, which the
+# constraints find only once the tree exists, so they are read again here.
+set ::clock_tree_built 1
+source $::env(SRU_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
