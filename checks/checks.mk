@@ -1,0 +1,55 @@
+CHECKS_OUT ?= build/checks
+CHECK_RTL_NETLIST ?= $(SYNTH_NETLIST)
+CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
+CHECK_PLACED_DEF ?= $(BUILD)/place.def
+CHECK_PLACED_SDC ?= $(BUILD)/place.sdc
+CHECK_FINAL_DEF ?= $(BUILD)/final.def
+CHECK_FINAL_SDC ?= $(BUILD)/final.sdc
+CHECK_FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+export CHECKS_OUT
+
+CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix check-outline-placed \
+    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift
+
+.PHONY: checks $(CHECKS)
+
+checks: $(CHECKS)
+
+# four-state simulation from reset
+check-xcheck-rtl:
+	checks/xcheck.sh rtl
+
+check-xcheck-synth:
+	checks/xcheck.sh netlist $(CHECK_RTL_NETLIST)
+
+check-xcheck-final:
+	checks/xcheck.sh netlist $(CHECK_FINAL_NETLIST)
+
+# threshold mix
+check-vt-mix:
+	python3 checks/vt_mix.py $(CHECK_FINAL_DEF)
+
+# outline and utilization
+check-outline-placed:
+	python3 checks/outline.py $(CHECK_PLACED_DEF)
+
+check-outline-final:
+	python3 checks/outline.py $(CHECK_FINAL_DEF)
+
+# clock insertion delay, one corner a session
+check-insertion-ss:
+	checks/insertion_delay.sh SS $(CHECK_FINAL_DEF) $(CHECK_FINAL_SDC) $(CHECK_FINAL_SPEF)
+
+check-insertion-ff:
+	checks/insertion_delay.sh FF $(CHECK_FINAL_DEF) $(CHECK_FINAL_SDC) $(CHECK_FINAL_SPEF)
+
+# scan shift through every chain of the final netlist
+check-scan-shift:
+	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS)
+
+# each check on a bad input made from the block's own outputs
+.PHONY: checks-bad-inputs
+checks-bad-inputs: $(SYNTH_NETLIST) $(BUILD)/place.odb
+	tests/cases/bad_inputs.sh $(SYNTH_NETLIST) $(CHECK_PLACED_DEF) $(CHECK_PLACED_SDC) $(CHECK_CHAINS)
