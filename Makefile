@@ -1,0 +1,251 @@
+DESIGN = sru
+BUILD = build/$(DESIGN)
+STAMPS = $(BUILD)/stamps
+
+RTL_FILES = rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/sru_func.sdc
+SDC_SHIFT = constraints/sru_shift.sdc
+
+SYNTH_NETLIST = $(BUILD)/synth.v
+SYNTH_REPORTS = $(BUILD)/synth
+
+FLOW_CONFIG = flow/config.mk
+FLOW_WORK = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_FILES = $(shell find flow -type f -not -path '*/__pycache__/*' | sort)
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+all: final
+
+include tools/tools.mk
+
+# layout runs repeat exactly only at a fixed thread count
+export NUM_CORES ?= 8
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
+
+.PHONY: all synth floorplan place cts route eco final bench model signoff ci clean FORCE
+
+# A stamp holds the hashes of a stage's inputs and its settings. It is
+# rewritten only when they change, so make redoes a stage on a change of
+# content and never on a timestamp alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_LIBS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_REPORTS)
+	mkdir -p $(SYNTH_REPORTS)
+	$(call synthesize,$(BUILD)/synth.tmp.v,$(SYNTH_REPORTS),$(SDC_FUNC),$(RTL_FILES))
+	mv $(BUILD)/synth.tmp.v $@
+
+# Each layout stage starts from the saved database of the stage before it,
+# and the flow is told to take that database as it stands.
+LAYOUT_INPUTS = $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+
+define restore
+mkdir -p $(FLOW_RESULTS)
+cp $(BUILD)/$(1).odb $(FLOW_RESULTS)/$(2).odb
+cp $(BUILD)/$(1).sdc $(FLOW_RESULTS)/$(2).sdc
+endef
+
+define save
+cp $(FLOW_RESULTS)/$(1).odb $(BUILD)/$(2).odb
+cp $(FLOW_RESULTS)/$(1).sdc $(BUILD)/$(2).sdc
+$(FLOW_MAKE) $(1).odb.def
+cp $(FLOW_RESULTS)/$(1).odb.def $(BUILD)/$(2).def
+endef
+
+# floorplan
+floorplan: $(BUILD)/floorplan.odb
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(FLOW_MAKE) clean_synth clean_floorplan
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) floorplan
+	$(call save,2_floorplan,floorplan)
+
+# placement
+place: $(BUILD)/place.odb
+
+$(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/place.odb: $(STAMPS)/place
+	$(FLOW_MAKE) clean_place
+	$(call restore,floorplan,2_floorplan)
+	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/2_floorplan.odb -o $(abspath $(FLOW_RESULTS))/2_floorplan.sdc place
+	$(call save,3_place,place)
+
+# clock tree
+cts: $(BUILD)/cts.odb
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(FLOW_MAKE) clean_cts
+	$(call restore,place,3_place)
+	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/3_place.odb -o $(abspath $(FLOW_RESULTS))/3_place.sdc cts
+	$(call save,4_cts,cts)
+	$(FLOW_MAKE) 4_cts.odb.v
+	cp $(FLOW_RESULTS)/4_cts.odb.v $(BUILD)/cts.v
+
+# routing
+route: $(BUILD)/route.odb
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	$(FLOW_MAKE) clean_route
+	$(call restore,cts,4_cts)
+	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/4_cts.odb -o $(abspath $(FLOW_RESULTS))/4_cts.sdc route
+	$(call save,5_route,route)
+	$(FLOW_MAKE) 5_route.odb.v
+	cp $(FLOW_RESULTS)/5_route.odb.v $(BUILD)/route.v
+
+# timing ECO on the routed database, from its extracted parasitics
+eco: $(BUILD)/eco.odb
+
+$(STAMPS)/eco: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	rm -f $(FLOW_RESULTS)/5_4_eco.*
+	$(call restore,route,5_route)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call save,5_4_eco,eco)
+	$(FLOW_MAKE) 5_4_eco.odb.v
+	cp $(FLOW_RESULTS)/5_4_eco.odb.v $(BUILD)/eco.v
+
+# fill, final report and GDS, on the database after the ECO
+final: $(BUILD)/final.odb
+
+$(STAMPS)/final: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(FLOW_MAKE) clean_finish
+	$(call restore,eco,5_route)
+	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/5_route.odb -o $(abspath $(FLOW_RESULTS))/5_route.sdc finish
+	$(call save,6_final,final)
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/final.spef
+	cp $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+
+# testbench, run by the simulator as design.json lists it
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+    tb/models/fakeram_256x128.sv
+BENCH_INCLUDES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["inc"] + d["bench"]["inc"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r plusargs; do \
+	    number=$$((number + 1)); log=$(BUILD)/bench/run$$number.log; \
+	    $(call simulate,$(BENCH_FILES),$(BENCH_INCLUDES),$(BENCH_TOP),$$plusargs +period_ns=0.847) > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | sort -u)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "bench: $$plusargs failed, see $$log"; fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# protocol models
+model:
+	$(MAKE) -C model model
+
+# sign-off of the whole block, and the checks run on every landing
+include checks/checks.mk
+
+signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# hand-off views from the final database
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LIBS_ss = $(SYNTH_LIBS)
+HANDOFF_LIBS_ff = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+handoff: $(BUILD)/final.odb
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/sru.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/sru.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/views.sdc
+	for corner in ss ff; do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_ODB=$(BUILD)/final.odb \
+	    HANDOFF_SDC=$(HANDOFF)/views.sdc HANDOFF_SPEF=$(HANDOFF)/sru.spef \
+	    HANDOFF_LIBS="$$(if [ $$corner = ss ]; then echo '$(HANDOFF_LIBS_ss)'; else echo '$(HANDOFF_LIBS_ff)'; fi)" \
+	    $(OPENROAD_EXE) -no_init -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	rm $(HANDOFF)/views.sdc
+
+# checks on every landing, each step counted, all steps run
+# The function checks need no layout, so they run beside the flow.
+CI_OUT = $(BUILD)/ci
+CI_LAYOUT_STEPS = ci-xcheck ci-early ci-floorplan ci-layout ci-scan ci-equiv
+CI_STEPS = ci-function $(CI_LAYOUT_STEPS)
+.PHONY: $(CI_STEPS)
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+ci-early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
+
+ci-floorplan: $(BUILD)/place.odb
+	SRU_DEF=$(BUILD)/place.def SRU_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+ci-layout: $(BUILD)/eco.odb
+	signoff run $(SIGNOFF_CONFIG) -D stage=eco --only placement,macros,grid,routing,constrained,sdc,slack \
+	    --out $(CI_OUT)/layout
+
+ci-xcheck:
+	$(MAKE) --no-print-directory check-xcheck-rtl
+
+ci-scan: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory check-scan-shift CHECK_FINAL_NETLIST=$(BUILD)/eco.v
+
+ci-equiv: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/eco.v
+
+ci:
+	@mkdir -p $(CI_OUT); \
+	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/ci-function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; listed=0; \
+	for step in $(CI_LAYOUT_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    elif grep -q "^$$step " signoff/pending 2>/dev/null; then listed=$$((listed + 1)); echo "ci: $$step failed, listed in signoff/pending"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	if wait $$function; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: ci-function failed"; fi; \
+	cat $(CI_OUT)/ci-function.log; \
+	echo "ci: $$passed passed, $$listed failed as listed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
