@@ -1,0 +1,203 @@
+Runs
+====
+
+Each row is a run of the flow at full size (``RM_BANKS`` = 16, 40 macros)
+at 847 ps. Slack is at SS with the flow's own parasitics unless the stage
+says otherwise (synthesis figures use ideal clocks and a fan-out wire
+estimate). From r5 on, slack is taken after the routed ECO stage on its
+extracted parasitics, cell area counts standard cells only, and overflow is
+against the real track capacity of global routing.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit f028b1b. Its last change, which a
+failing test called for, lets a walker that has waited 64 cycles go ahead of
+installs. The freeze fixes the outline: a die of 364.932 x 316.440 um
+(115,479 um2) at aspect 1.153, with 61.8% utilization after placement and
+63.1% after routing in run r18. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test.
+
+A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GR overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - r1
+     - synthesis
+     - -317
+     - -650
+     - n/a
+     - n/a
+     - n/a
+     - 11,737 (80,662 cells)
+     - `r1-trial-synthesis.rst`_
+   * - r2
+     - placement
+     - -53
+     - -95.7
+     - n/a
+     - 14
+     - n/a
+     - not recorded
+     - `r2-r3-placement.rst`_
+   * - r3
+     - placement, then tree once
+     - +25.5 (tree: +2.9)
+     - 0
+     - +10.0 (after tree)
+     - 1
+     - n/a
+     - 70,968 with macros (61.4%)
+     - `r2-r3-placement.rst`_
+   * - r4
+     - synthesis
+     - -149
+     - -40.4
+     - n/a
+     - n/a
+     - n/a
+     - 12,215 (85,190 cells)
+     - `r4-retiming.rst`_
+   * - r5
+     - GDS, after the routed ECO
+     - -7.5
+     - -1.29
+     - +9.7
+     - 0
+     - 0
+     - 17,237
+     - `r5-r16-clock-tree.rst`_
+   * - r6
+     - GDS, after the routed ECO
+     - +2.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,487
+     - `r5-r16-clock-tree.rst`_
+   * - r7
+     - GDS, after the routed ECO
+     - +1.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,720
+     - `r5-r16-clock-tree.rst`_
+   * - r8
+     - GDS, after the routed ECO
+     - -5.2
+     - -0.02
+     - +5.3
+     - 0
+     - 0
+     - 17,153
+     - `r5-r16-clock-tree.rst`_
+   * - r9
+     - GDS, after the routed ECO
+     - +2.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,392
+     - `r5-r16-clock-tree.rst`_
+   * - r10
+     - GDS, after the routed ECO
+     - -0.6
+     - -0.002
+     - +9.3
+     - 0
+     - 0
+     - 16,601
+     - `r5-r16-clock-tree.rst`_
+   * - r11
+     - GDS, after the routed ECO
+     - -0.6
+     - -0.002
+     - +9.3
+     - 0
+     - 0
+     - 16,601
+     - `r5-r16-clock-tree.rst`_
+   * - r12
+     - GDS, after the routed ECO
+     - -2.1
+     - -0.03
+     - +9.5
+     - 0
+     - 0
+     - 16,725
+     - `r5-r16-clock-tree.rst`_
+   * - r13
+     - GDS, after the routed ECO
+     - +20.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,451
+     - `r5-r16-clock-tree.rst`_
+   * - r14
+     - GDS, after the routed ECO
+     - +10.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,798
+     - `r5-r16-clock-tree.rst`_
+   * - r15
+     - GDS, after the routed ECO
+     - +7.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,334
+     - `r5-r16-clock-tree.rst`_
+   * - r16
+     - GDS, after the routed ECO
+     - +8.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 16,730 (63.1% with macros)
+     - `r5-r16-clock-tree.rst`_
+   * - r17
+     - whole sign-off of r16, SIGNOFF FAIL (structure, crossings, gatesim)
+     - +9.6 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 16,161
+     - `r17-first-signoff.rst`_
+   * - r18
+     - frozen RTL to GDS and whole sign-off, SIGNOFF PASS
+     - +7.1 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 16,093 (63.1% with macros)
+     - `r18-signoff.rst`_
+
+.. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
+.. _r2-r3-placement.rst: r2-r3-placement.rst
+.. _r4-retiming.rst: r4-retiming.rst
+.. _r5-r16-clock-tree.rst: r5-r16-clock-tree.rst
+.. _r17-first-signoff.rst: r17-first-signoff.rst
+.. _r18-signoff.rst: r18-signoff.rst
