@@ -19,6 +19,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 all: final
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # layout runs repeat exactly only at a fixed thread count
 export NUM_CORES ?= 8
@@ -91,6 +92,13 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(call restore,floorplan,2_floorplan)
 	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/2_floorplan.odb -o $(abspath $(FLOW_RESULTS))/2_floorplan.sdc place
 	$(call save,3_place,place)
+
+# placed netlist, the golden of the layout's equivalence check, since the
+# clock tree adds copies of clock gates that only a register-by-register
+# comparison can pair
+$(BUILD)/place.v: $(BUILD)/place.odb
+	$(FLOW_MAKE) -o $(abspath $(FLOW_RESULTS))/3_place.odb 3_place.odb.v
+	cp $(FLOW_RESULTS)/3_place.odb.v $@
 
 # clock tree
 cts: $(BUILD)/cts.odb
@@ -203,10 +211,14 @@ handoff: $(BUILD)/final.odb
 	rm $(HANDOFF)/views.sdc
 
 # checks on every landing, each step counted, all steps run
-# The function checks need no layout, so they run beside the flow.
+# Steps start as soon as their inputs exist and run side by side. Each is
+# called with its database marked old (-o), so that no two of them try to
+# rebuild a stage at once, and a step whose stage failed to build fails
+# without running.
 CI_OUT = $(BUILD)/ci
-CI_LAYOUT_STEPS = ci-xcheck ci-early ci-floorplan ci-layout ci-scan ci-equiv
-CI_STEPS = ci-function $(CI_LAYOUT_STEPS)
+CI_PLACED_STEPS = ci-early ci-floorplan
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv
+CI_STEPS = ci-function ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 .PHONY: $(CI_STEPS)
 
 ci-function:
@@ -229,21 +241,38 @@ ci-xcheck:
 ci-scan: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory check-scan-shift CHECK_FINAL_NETLIST=$(BUILD)/eco.v
 
-ci-equiv: $(BUILD)/eco.odb
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/eco.v
+ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
+	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equiv EQUIV_NETLIST=$(BUILD)/place.v
+	$(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb equiv-layout \
+	    EQUIV_GOLDEN=$(BUILD)/place.v EQUIV_NETLIST=$(BUILD)/eco.v
 
 ci:
-	@mkdir -p $(CI_OUT); \
-	$(MAKE) --no-print-directory ci-function > $(CI_OUT)/ci-function.log 2>&1 & function=$$!; \
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); \
+	step() { \
+	    if $(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb $$1 > $(CI_OUT)/$$1.log 2>&1; \
+	    then echo passed > $(CI_OUT)/$$1.status; else echo failed > $(CI_OUT)/$$1.status; fi; \
+	}; \
+	step ci-function & step ci-xcheck & \
+	if $(MAKE) --no-print-directory place > $(CI_OUT)/place.log 2>&1; then \
+	    for name in $(CI_PLACED_STEPS); do step $$name & done; \
+	else \
+	    for name in $(CI_PLACED_STEPS); do echo "stage place failed" > $(CI_OUT)/$$name.log; echo failed > $(CI_OUT)/$$name.status; done; \
+	fi; \
+	if $(MAKE) --no-print-directory eco > $(CI_OUT)/eco.log 2>&1; then \
+	    for name in $(CI_ROUTED_STEPS); do step $$name & done; \
+	else \
+	    for name in $(CI_ROUTED_STEPS); do echo "stage eco failed" > $(CI_OUT)/$$name.log; echo failed > $(CI_OUT)/$$name.status; done; \
+	fi; \
+	wait; \
+	tail -n 40 $(CI_OUT)/place.log $(CI_OUT)/eco.log; \
 	passed=0; failed=0; listed=0; \
-	for step in $(CI_LAYOUT_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    elif grep -q "^$$step " signoff/pending 2>/dev/null; then listed=$$((listed + 1)); echo "ci: $$step failed, listed in signoff/pending"; \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	for name in $(CI_STEPS); do \
+	    echo "==> $$name"; cat $(CI_OUT)/$$name.log; \
+	    if [ "$$(cat $(CI_OUT)/$$name.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	    elif grep -q "^$$name " signoff/pending 2>/dev/null; then listed=$$((listed + 1)); echo "ci: $$name failed, listed in signoff/pending"; \
+	    else failed=$$((failed + 1)); echo "ci: $$name failed"; fi; \
 	done; \
-	if wait $$function; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: ci-function failed"; fi; \
-	cat $(CI_OUT)/ci-function.log; \
+	for name in $(CI_STEPS); do echo "ci: $$name $$(cat $(CI_OUT)/$$name.status 2>/dev/null || echo failed)"; done; \
 	echo "ci: $$passed passed, $$listed failed as listed, $$failed failed"; \
 	test $$failed -eq 0
 
