@@ -273,7 +273,8 @@ ci:
 	    else failed=$$((failed + 1)); echo "ci: $$name failed"; fi; \
 	done; \
 	for name in $(CI_STEPS); do echo "ci: $$name $$(cat $(CI_OUT)/$$name.status 2>/dev/null || echo failed)"; done; \
-	echo "ci: $$passed passed, $$listed failed as listed, $$failed failed"; \
+	if [ $$listed -gt 0 ]; then echo "ci: $$listed failed as listed in signoff/pending"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
