@@ -3,6 +3,18 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
 EQUIV_LIBS = $(SYNTH_LIBS)
 
+# The scan outputs leave a copy of each netlist, and scan_en is held at 0.
+without_scan_out = perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\boutput\s+\[11:0\]\s+scan_out;/wire [11:0] scan_out;/' $(1) > $(2)
+EQUIV_KEYS = \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+    "clock: ['clk', 'reg_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "report_json: report.json" \
+    "log_file: equiv.log" \
+    "threads: 4" \
+    "budget_wall_s: 1800"
+
 # keep the including makefile's default goal
 default_goal := $(.DEFAULT_GOAL)
 
@@ -13,8 +25,7 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\boutput\s+\[11:0\]\s+scan_out;/wire [11:0] scan_out;/' \
-	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(call without_scan_out,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_REPORTS)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
@@ -22,21 +33,14 @@ equiv: $(EQUIV_NETLIST)
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 	    "mode: replace" \
 	    "reset: {rst_n: 0, reg_rst_n: 0}" \
 	    "reset_cycles: 4" \
 	    "golden_x: dont_care" \
 	    "unset_registers: chosen_after_reset" \
 	    "coarse_cells: true" \
-	    "clock: ['clk', 'reg_clk']" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
-	    "report_json: report.json" \
-	    "log_file: equiv.log" \
-	    "threads: 4" \
-	    "budget_wall_s: 1800" \
+	    $(EQUIV_KEYS) \
 	    > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
@@ -49,24 +53,15 @@ equiv-layout: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	test -n "$(BUILD)"
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
-	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\boutput\s+\[11:0\]\s+scan_out;/wire [11:0] scan_out;/' \
-	    $(EQUIV_GOLDEN) > $(EQUIV_LAYOUT_DIR)/in/golden.v
-	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\boutput\s+\[11:0\]\s+scan_out;/wire [11:0] scan_out;/' \
-	    $(EQUIV_NETLIST) > $(EQUIV_LAYOUT_DIR)/in/net.v
+	$(call without_scan_out,$(EQUIV_GOLDEN),$(EQUIV_LAYOUT_DIR)/in/golden.v)
+	$(call without_scan_out,$(EQUIV_NETLIST),$(EQUIV_LAYOUT_DIR)/in/net.v)
 	printf '%s\n' \
 	    "input_paths: ['in/golden.v', 'in/net.v']" \
 	    "verilog_design1_top: '$(DESIGN)'" \
 	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 	    "registers: paired" \
 	    "cloned_gates: allow" \
-	    "clock: ['clk', 'reg_clk']" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "report_json: report.json" \
-	    "log_file: equiv.log" \
-	    "threads: 4" \
-	    "budget_wall_s: 1800" \
+	    $(EQUIV_KEYS) \
 	    > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && eqcheck --config job.yaml
 
