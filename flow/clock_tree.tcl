@@ -167,7 +167,10 @@ set ::env(SRU_MACRO_CLOCK_PINS) [lmap iterm $macro_pins {[$iterm getInst] getNam
 # behind such a gate took 130 ps where a local one takes 50. A gate whose
 # registers fall under several taps gets a copy for each further tap with
 # enough of them, placed among those registers and fed by the same enable.
-set copy_minimum 12
+# Groups of as few as four get a copy, since a gate that keeps seven far
+# registers got a four-level tree across both groups, 15 ps later than any
+# other sink.
+set copy_minimum 4
 set copies 0
 foreach iterm $sinks {
   set gate [$iterm getInst]
