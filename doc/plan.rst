@@ -516,8 +516,10 @@ to M7.
 The tree builder grows a local tree on every tap net and behind every clock
 gate. The registers behind one gate can lie far apart, for example a bank's
 result registers between the bank and the east ports, so the layout copies
-a gate for each further tap that holds at least 12 of its registers, and
-moves each gate among the registers that it keeps. After the tree is built,
+a gate for each further tap that holds at least four of its registers, and
+moves each gate among the registers that it keeps. A gate that keeps a few
+far registers otherwise gets a tree across both groups that is two levels
+deeper than a local one. After the tree is built,
 leaves that arrive early get delay buffers until they lie within 12 ps of
 the arrival that 97% of the leaves reach, and each macro clock pin gets a
 buffer on the nearest register tap. The macro pins are held off the tree
