@@ -15,7 +15,7 @@ The RTL is frozen as it stands at commit f028b1b. Its last change, which a
 failing test called for, lets a walker that has waited 64 cycles go ahead of
 installs. The freeze fixes the outline: a die of 364.932 x 316.440 um
 (115,479 um2) at aspect 1.153, with 61.8% utilization after placement and
-63.1% after routing in runs r18 and r19. After the freeze, an RTL change
+63.1% after routing in runs r18 to r20. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
 A record of each run that decided something follows the table.
@@ -203,6 +203,15 @@ A record of each run that decided something follows the table.
      - 0
      - 16,093 (63.1% with macros)
      - `r19-rebuild-and-equivalence.rst`_
+   * - r20
+     - gate copies for small groups, GDS and whole sign-off, SIGNOFF PASS
+     - +15.2 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 16,071 (63.1% with macros)
+     - `r20-gate-copies.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -211,3 +220,4 @@ A record of each run that decided something follows the table.
 .. _r17-first-signoff.rst: r17-first-signoff.rst
 .. _r18-signoff.rst: r18-signoff.rst
 .. _r19-rebuild-and-equivalence.rst: r19-rebuild-and-equivalence.rst
+.. _r20-gate-copies.rst: r20-gate-copies.rst

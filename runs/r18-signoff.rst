@@ -91,4 +91,4 @@ What stays open or thin:
 * One branch of ``rtl/sru_remap_bank.sv`` (lines 270 and 271, an install
   that writes the row waiting to be cleared) is not reached by the bench.
 
-.. image:: images/layout.png
+.. image:: images/layout-r18.png

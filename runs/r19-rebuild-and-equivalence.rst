@@ -36,15 +36,15 @@ figures:
    PASS scan_shift: 12 chains, 96 bits each at 10.0 ns
 
 The layout picture drawn from r19's DEF shows the same layout as
-``images/layout.png``, which is kept.
+``images/layout-r18.png``.
 
 Equivalence of the routed netlist
 ---------------------------------
 
 The routed netlist had not been proved by the project's own job since the
 clock tree began to copy clock gates (r13). With free registers the job
-finds no partner for the 55 copies and ends without an answer after about
-25 minutes. A comparison register by register allows copies of a clock gate,
+finds no partner for the copies (61 in r19) and ends without an answer
+after about 25 minutes. A comparison register by register allows copies of a clock gate,
 but pairs registers by name, and the reference built from the RTL names its
 registers apart from the netlist. In a trial on r19's tree netlist, 32,661
 registers found no partner.
