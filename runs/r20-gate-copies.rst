@@ -80,6 +80,9 @@ body of the distribution, and the figures without derates come from the
 same timing run with the derates removed. Both equivalence steps proved the
 new routed netlist (25 seconds).
 
+In a fresh clone of commit a649861 with an empty ``HOME``, ``.ci/run``
+ended with ``ci: 7 passed, 0 failed`` after 26 minutes.
+
 The same whole run was made first in a second work tree of the same
 commit, where it passed 27 checks and left ``lock`` not applicable, because
 that tree has no lock folder beside it. The run recorded here was made in
