@@ -83,3 +83,10 @@ max = 6
 figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.2
+
+# The outline fixed at RTL freeze: 364.932 x 316.440 um (115,479 um2), from
+# the trial synthesis at 60% utilization and aspect 1.0 to 1.2.
+[[goal]]
+figure = "die_area_um2"
+min = 115470
+max = 115480
