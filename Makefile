@@ -27,7 +27,7 @@ export NUM_CORES ?= 8
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: all synth floorplan place cts route eco final bench model signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final bench model signoff handoff ci clean FORCE
 
 # A stamp holds the hashes of a stage's inputs and its settings. It is
 # rewritten only when they change, so make redoes a stage on a change of
@@ -191,24 +191,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb
 	exit $$status
 
 # hand-off views from the final database
-HANDOFF = $(BUILD)/handoff
-HANDOFF_LIBS_ss = $(SYNTH_LIBS)
-HANDOFF_LIBS_ff = $(subst _SS_,_FF_,$(SYNTH_LIBS))
-
-handoff: $(BUILD)/final.odb
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/sru.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/sru.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/views.sdc
-	for corner in ss ff; do \
-	    HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_ODB=$(BUILD)/final.odb \
-	    HANDOFF_SDC=$(HANDOFF)/views.sdc HANDOFF_SPEF=$(HANDOFF)/sru.spef \
-	    HANDOFF_LIBS="$$(if [ $$corner = ss ]; then echo '$(HANDOFF_LIBS_ss)'; else echo '$(HANDOFF_LIBS_ff)'; fi)" \
-	    $(OPENROAD_EXE) -no_init -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
-	done
-	rm $(HANDOFF)/views.sdc
+include views/handoff.mk
 
 # checks on every landing, each step counted, all steps run
 # Steps start as soon as their inputs exist and run side by side. Each is
