@@ -52,7 +52,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # Each layout stage starts from the saved database of the stage before it,
 # and the flow is told to take that database as it stands.
-LAYOUT_INPUTS = $(FLOW_FILES) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+LAYOUT_INPUTS = $(FLOW_FILES) views/sru.pins $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 define restore
 mkdir -p $(FLOW_RESULTS)
@@ -200,7 +200,7 @@ include views/handoff.mk
 # without running.
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
-CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins
 CI_STEPS = ci-function ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 .PHONY: $(CI_STEPS)
 
@@ -223,6 +223,10 @@ ci-xcheck:
 
 ci-scan: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory check-scan-shift CHECK_FINAL_NETLIST=$(BUILD)/eco.v
+
+ci-pins: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory check-pin-order CHECK_PINS_ODB=$(BUILD)/eco.odb CHECK_PINS_DEF=$(BUILD)/eco.def \
+	    CHECKS_OUT=$(CI_OUT)/pins
 
 ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equiv EQUIV_NETLIST=$(BUILD)/place.v

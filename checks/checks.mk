@@ -11,7 +11,7 @@ CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 export CHECKS_OUT
 
 CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix check-outline-placed \
-    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift
+    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order
 
 .PHONY: checks $(CHECKS)
 
@@ -53,3 +53,15 @@ check-scan-shift:
 .PHONY: checks-bad-inputs
 checks-bad-inputs: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	tests/cases/bad_inputs.sh $(SYNTH_NETLIST) $(CHECK_PLACED_DEF) $(CHECK_PLACED_SDC) $(CHECK_CHAINS)
+
+# pin order of the routed DEF and of an abstract written from the same database
+CHECK_PINS_ODB ?= $(BUILD)/final.odb
+CHECK_PINS_DEF ?= $(CHECK_FINAL_DEF)
+
+.PHONY: check-pin-order
+check-pin-order:
+	@mkdir -p $(CHECKS_OUT)/pins
+	ABSTRACT_ODB=$(CHECK_PINS_ODB) ABSTRACT_LEF=$(CHECKS_OUT)/pins/abstract.lef \
+	    $(OPENROAD_EXE) -no_init -exit checks/abstract.tcl > $(CHECKS_OUT)/pins/abstract.log 2>&1 || \
+	    { echo "FAIL pin order: no abstract, see $(CHECKS_OUT)/pins/abstract.log"; exit 1; }
+	python3 views/pin_order.py check views/sru.pins --def $(CHECK_PINS_DEF) --lef $(CHECKS_OUT)/pins/abstract.lef

@@ -30,12 +30,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(SRU_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(SRU_FLOW)/tapcell.tcl
+export FOOTPRINT_TCL = $(SRU_FLOW)/pins.tcl
 export PDN_TCL = $(SRU_FLOW)/pdn.tcl
 
 # placement
-export PRE_IO_PLACEMENT_TCL = $(SRU_FLOW)/io.tcl
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SRU_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SRU_FLOW)/place_repair.tcl

@@ -1,0 +1,3 @@
+# abstract of a routed database, for the pin order check
+read_db $::env(ABSTRACT_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
