@@ -35,7 +35,7 @@ export PDN_TCL = $(SRU_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(SRU_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SRU_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(SRU_FLOW)/place_repair.tcl
 
 # clock tree

@@ -46,6 +46,13 @@ source [file join [file dirname [info script]] leaf_balance.tcl]
 balance_leaves
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# spare flops held once the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints against the built tree
 # The port budgets count from the mean arrival of the tree, which the
 # constraints find only once the tree exists, so they are read again here.

@@ -1,0 +1,3 @@
+# chains first, so that the spare flops stay off them
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
