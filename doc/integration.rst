@@ -207,3 +207,17 @@ Scan
 Shift runs at 100 MHz on both clocks, with both resets high. The four reset
 synchronizer flops are not on any chain. Chain lengths are recorded with the
 run that stitched them.
+
+Throughput
+----------
+
+The four lookup ports sustain about 3.25 lookups a cycle at every synonym
+rate. The fill, probe and eviction ports together sustain 2.6 operations a
+cycle only while no more than about 1.3% of probes are answered synonym, as
+in the testbench's workload with 1% of its probes under another virtual
+page. With more synonyms, sweeps hold more of the 8 sweep places, and the
+eviction port issues fewer evictions and holds ``evict_req_ready`` low for
+longer. In the workload runs it was not ready in about 10% of cycles with no
+probes under another page and in 46% with 10% of them. The figures, the
+counts behind them, their cause and the runs that produced them are given in
+the interface specification, section Throughput and synonym rate.

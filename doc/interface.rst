@@ -363,16 +363,104 @@ ports. A lookup port holds 4 requests and 8 responses, and a request issues
 only with a response credit, so a port whose responses are held stops
 accepting once its request queue is full.
 
-The reverse-map figure holds for traffic in which about 1% of probes find a
-synonym, as in the testbench's workload run. A synonym adds an install at a
-remap bank and a replay, and with 5% of probes finding one the testbench
-measured 2.52 to 2.58 operations a cycle, below the 2.6 target.
+The reverse-map figure holds only while few probes find a synonym, about
+1.3% of them or fewer, because every synonym page later costs a sweep, and
+sweeps that hold the sweep places slow the eviction port. Throughput and
+synonym rate below gives the figures and their cause.
 
 Backpressure on a response stalls only that port. A held ``replay_ready``
 also stalls the probe port, because a probe issues only with a reserved
 place in the 8-entry replay queue. The place is returned when the probe
 finds no synonym. Evictions wait while every free sweep place is reserved,
 so with 8 sweeps running the eviction port stops until one of them ends.
+
+Throughput and synonym rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives both figures for the testbench's workload run at five
+shares of probes under another virtual page (``+synonym_pct``), as the mean
+and range of seeds 1 to 3. The runs used the simulator of ``make bench`` on
+the frozen RTL of commit f028b1b, and ``tests/cases/throughput_sweep.sh``
+repeats them. Probes answered synonym are fewer than that share, because the
+page may be absent or under sweep, and some occur even at 0 after fills under
+the second name. The counts are those of the same runs over the 4,000-cycle
+window of the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+synonym_pct``
+     - Answered synonym
+     - Lookups a cycle
+     - Reverse-map operations a cycle
+     - L2 conflict stalls
+     - Sweep place waits
+     - Places held
+     - Binding resource
+   * - 0
+     - 0.8%
+     - 3.266 (3.240 to 3.290)
+     - 2.748 (2.737 to 2.769)
+     - 883
+     - 124
+     - 1.9
+     - reverse-map banks
+   * - 1
+     - 1.2%
+     - 3.251 (3.244 to 3.257)
+     - 2.684 (2.656 to 2.717)
+     - 817
+     - 448
+     - 2.7
+     - reverse-map banks
+   * - 2
+     - 1.3%
+     - 3.268 (3.256 to 3.282)
+     - 2.663 (2.589 to 2.705)
+     - 830
+     - 517
+     - 3.1
+     - reverse-map banks
+   * - 5
+     - 2.4%
+     - 3.258 (3.251 to 3.261)
+     - 2.511 (2.441 to 2.547)
+     - 703
+     - 1,254
+     - 4.5
+     - sweep places
+   * - 10
+     - 3.9%
+     - 3.243 (3.233 to 3.250)
+     - 2.416 (2.390 to 2.455)
+     - 626
+     - 1,712
+     - 5.2
+     - sweep places
+
+L2 conflict stalls are the cycles in which the fill, probe or eviction port
+was not ready while its queue head waited for a bank grant. Sweep place
+waits are the cycles in which a head held no credit, which is the sum of the
+not-ready cycles of all seven request ports less the ``conflict_stalls``
+counter. The waits were at the eviction port, whose not-ready cycles less
+the waits came to 130 to 300, close to the 240 to 300 of the fill and probe
+ports. The probe port therefore never waited for a replay place, and
+``installs_dropped`` stayed at 0 or 1 in every run. Places held is the mean
+of ``sweeps_started`` less ``sweeps_done``, sampled about every 170 cycles.
+Lookups are bound by remap-bank conflicts at every rate, with about 3,000
+not-ready cycles over the four ports.
+
+From 16 sweeps started in the window at 0 to 45 at 10, each held its place
+for about 470 cycles, nearly twice the 256-cycle minimum, because the walker
+gets a remap bank only in cycles that lookups leave idle. The eviction port
+also reserves a place for each eviction from its grant until its bank
+resolves it, about four cycles, so with P places held it issues at most
+(8 - P) / 4 evictions a cycle. Bank conflicts alone would leave about 2.78
+operations a cycle, and the sweep place waits take the figure below 2.6 once
+more than about 1.3% of probes are answered synonym. Every run met 2.6 at a
+``+synonym_pct`` of 1 or less, one of three fell short at 2, and none met it
+at 5 or 10. The sign-off run of the testbench, built with Verilator, draws
+other random traffic and gave 3.276 and 2.671 for seed 1 at 1%.
 
 Obligations of the neighbours
 -----------------------------

@@ -1705,6 +1705,146 @@ module sru_tb;
     ctrl_value = 32'h3;
   endtask
 
+  // workload report
+  // the warm-up and window are those of the workload test, so that the counts cover the window
+  // of its figures. The counters are read while the traffic runs. Conflict stalls are read at
+  // both ends of the window, and the other deltas cover the span between two reads and are
+  // scaled to the window
+  localparam int REPORT_WARMUP = 800;
+  localparam int REPORT_WINDOW = 4000;
+  localparam int REPORT_PORTS = LOOKUP_PORTS + 3;
+
+  longint not_ready_total [REPORT_PORTS] = '{default: 0};
+  longint refusals_total = 0;
+  longint probe_answers_total = 0;
+  longint synonyms_total = 0;
+  ppn_t report_fill_ppns [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      report_fill_ppns.delete();
+    end else if (judged) begin
+      for (int p = 0; p < LOOKUP_PORTS; p++) not_ready_total[p] += lookup_req_valid[p] && !lookup_req_ready[p];
+      not_ready_total[LOOKUP_PORTS] += fill_req_valid && !fill_req_ready;
+      not_ready_total[LOOKUP_PORTS + 1] += probe_req_valid && !probe_req_ready;
+      not_ready_total[LOOKUP_PORTS + 2] += evict_req_valid && !evict_req_ready;
+      if (fill_rsp_valid && fill_rsp_ready && report_fill_ppns.size() > 0) begin
+        refusals_total += report_fill_ppns.pop_front() == fill_rsp_data.ppn && fill_rsp_data.victim;
+      end
+      if (fill_req_valid && fill_req_ready) report_fill_ppns.push_back(fill_req_data.ppn);
+      if (probe_rsp_valid && probe_rsp_ready) begin
+        probe_answers_total++;
+        synonyms_total += probe_rsp_data.synonym;
+      end
+    end
+  end
+
+  function automatic longint not_ready_sum(longint counts [REPORT_PORTS], int first, int last);
+    longint total = 0;
+    for (int p = first; p <= last; p++) total += counts[p];
+    return total;
+  endfunction
+
+  function automatic longint per_window(longint delta, longint span);
+    return span > 0 ? (delta * REPORT_WINDOW + span / 2) / span : -1;
+  endfunction
+
+  longint stalls_first [2];
+  longint stalls_last [2];
+  longint dropped_first [2];
+  longint dropped_last [2];
+  longint sweeps_first [2];
+  longint sweeps_last [2];
+  real held_sum = 0.0;
+  int held_samples = 0;
+  bit report_reading = 1'b0;
+
+  task automatic read_counter(input int k, output longint value, output longint at);
+    logic [31:0] word;
+    reg_read(counter_address(k), word);
+    value = word;
+    at = cycle;
+  endtask
+
+  // a counter read is called this many cycles ahead of the edge at which the counter should be
+  // taken, which covers the wait for reg_clk and the crossing
+  localparam int READ_LEAD = 15;
+
+  // each read of sweeps done is taken against the mean of the reads of sweeps started before
+  // and after it, since a read takes about 80 cycles
+  task automatic read_report_counters(longint window_start, longint window_end);
+    longint started, done, previous, at, length;
+    report_reading = 1'b1;
+    wait (cycle >= window_start - READ_LEAD);
+    read_counter(EV_CONFLICT_STALLS, stalls_first[0], stalls_first[1]);
+    length = cycle;
+    read_counter(EV_INSTALLS_DROPPED, dropped_first[0], dropped_first[1]);
+    length = cycle - length;
+    read_counter(EV_SWEEPS_STARTED, previous, sweeps_first[1]);
+    sweeps_first[0] = previous;
+    sweeps_last = sweeps_first;
+    while (cycle + 3 * length < window_end - READ_LEAD) begin
+      read_counter(EV_SWEEPS_DONE, done, at);
+      read_counter(EV_SWEEPS_STARTED, started, at);
+      held_sum += (previous + started) / 2.0 - done;
+      held_samples++;
+      previous = started;
+      sweeps_last = '{started, at};
+    end
+    read_counter(EV_INSTALLS_DROPPED, dropped_last[0], dropped_last[1]);
+    wait (cycle >= window_end - READ_LEAD);
+    read_counter(EV_CONFLICT_STALLS, stalls_last[0], stalls_last[1]);
+    report_reading = 1'b0;
+  endtask
+
+  initial begin
+    string test;
+    longint lookups, fills, probes, evictions, refusals, answers, synonyms;
+    longint not_ready [REPORT_PORTS];
+    longint stalls;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (test == "workload") begin
+      wait (fill_pct == 100 && probe_pct == 100 && evict_pct == 100 && lookup_pct[0] == 100);
+      fork
+        read_report_counters(cycle + REPORT_WARMUP, cycle + REPORT_WARMUP + REPORT_WINDOW);
+      join_none
+      repeat (REPORT_WARMUP) @(posedge clk);
+      lookups = accepted_lookups;
+      fills = accepted_fills;
+      probes = accepted_probes;
+      evictions = accepted_evictions;
+      refusals = refusals_total;
+      answers = probe_answers_total;
+      synonyms = synonyms_total;
+      not_ready = not_ready_total;
+      repeat (REPORT_WINDOW) @(posedge clk);
+      $display("COUNT window_cycles %0d", REPORT_WINDOW);
+      $display("COUNT lookups %0d", accepted_lookups - lookups);
+      $display("COUNT fills %0d", accepted_fills - fills);
+      $display("COUNT probes %0d", accepted_probes - probes);
+      $display("COUNT evictions %0d", accepted_evictions - evictions);
+      $display("COUNT lookup_not_ready %0d", not_ready_sum(not_ready_total, 0, LOOKUP_PORTS - 1)
+                                             - not_ready_sum(not_ready, 0, LOOKUP_PORTS - 1));
+      $display("COUNT fill_not_ready %0d", not_ready_total[LOOKUP_PORTS] - not_ready[LOOKUP_PORTS]);
+      $display("COUNT probe_not_ready %0d", not_ready_total[LOOKUP_PORTS + 1] - not_ready[LOOKUP_PORTS + 1]);
+      $display("COUNT evict_not_ready %0d", not_ready_total[LOOKUP_PORTS + 2] - not_ready[LOOKUP_PORTS + 2]);
+      $display("COUNT fill_refusals %0d", refusals_total - refusals);
+      $display("COUNT probe_answers %0d", probe_answers_total - answers);
+      $display("COUNT probe_synonyms %0d", synonyms_total - synonyms);
+
+      // a head that holds its credits and is not granted counts as a conflict stall, so the other
+      // cycles in which a port was not ready are waits for a credit
+      wait (!report_reading);
+      stalls = stalls_last[0] - stalls_first[0];
+      $display("COUNT conflict_stalls %0d", stalls);
+      $display("COUNT credit_waits %0d", not_ready_sum(not_ready_total, 0, REPORT_PORTS - 1)
+                                         - not_ready_sum(not_ready, 0, REPORT_PORTS - 1) - stalls);
+      $display("COUNT installs_dropped %0d", per_window(dropped_last[0] - dropped_first[0], dropped_last[1] - dropped_first[1]));
+      $display("COUNT sweeps_started %0d", per_window(sweeps_last[0] - sweeps_first[0], sweeps_last[1] - sweeps_first[1]));
+      $display("COUNT sweep_places_held %.2f", held_samples > 0 ? held_sum / held_samples : -1.0);
+    end
+  end
+
   // tests
   `include "sru_tb_tests.svh"
 
