@@ -421,3 +421,44 @@ sources.VSS = [
   ["M9", 303.000, 285.220],
   ["M9", 303.000, 289.220],
 ]
+
+# design check faults
+[[fault]]
+name = "outline_short_core"
+build = "tests/faults/damage.sh short_core build/sru/final.def"
+command = "make check-outline-final"
+says = "FAIL outline: routed, utilization"
+needs = ["build/sru/final.def"]
+
+[[fault]]
+name = "vt_mix_all_slvt"
+build = "tests/faults/damage.sh all_slvt build/sru/final.def"
+command = "make check-vt-mix"
+says = "FAIL vt_mix: SLVT"
+needs = ["build/sru/final.def"]
+
+[[fault]]
+name = "insertion_weak_clock_tree"
+build = "tests/faults/damage.sh weak_clock_tree build/sru/final.def"
+command = "make check-insertion-ss CHECK_FINAL_SPEF=build/sru/final.spef"
+says = "FAIL insertion_delay: SS worst insertion delay"
+needs = ["build/sru/final.def", "build/sru/final.sdc", "build/sru/final.spef"]
+
+[[fault]]
+name = "scan_enable_low"
+build = "tests/faults/damage.sh scan_enable_low build/sru/final.v build/sru/scan_chains.txt"
+command = "make check-scan-shift CHECK_CHAINS=build/sru/scan_chains.txt"
+says = "FAIL scan_shift: 1 of 12 chains wrong"
+needs = ["build/sru/final.v", "build/sru/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/xcheck_rsp_count_no_reset.patch"
+command = "make check-xcheck-rtl"
+says = "unknown control output values"
+
+[[fault]]
+name = "equiv_crossed_enables"
+build = "tests/faults/damage.sh crossed_enables build/sru/eco.v"
+command = "make -o build/sru/place.odb -o build/sru/eco.odb ci-equiv"
+says = "u_regs.ctrl_counter_enable"
+needs = ["build/sru/place.v", "build/sru/eco.v", "build/sru/synth/stages/*"]
