@@ -82,7 +82,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(call save,2_floorplan,floorplan)
 
 # placement
-place: $(BUILD)/place.odb
+place: $(BUILD)/place.odb $(BUILD)/place.v
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(LAYOUT_INPUTS),$(TOOL_VERSIONS))
