@@ -1,9 +1,14 @@
 # Each local tree is balanced on its own, and a register behind a clock gate
 # sees the gate and its tree on top of the tap's. Leaf nets that arrive early
 # get a delay buffer a round ahead of their driver, until they come within a
-# tolerance of the arrival that nearly every leaf reaches. The leaf drivers
-# that the tree builder sized stay in place, since a small buffer in front
-# of many registers is slow and far off its estimate once routed.
+# tolerance of the arrival that nearly every register leaf reaches. The leaf
+# drivers that the tree builder sized stay in place, since a small buffer in
+# front of many registers is slow and far off its estimate once routed.
+#
+# SRAM clock pins are aimed 50 ps ahead of the registers. Every SRAM input
+# must hold for 50 ps after the clock, and with the SRAMs level with the
+# registers that took several hold buffers on each of their 5,520 inputs.
+# The read path out of the SRAM gains the same 50 ps.
 proc leaf_means {} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter is_register_clock] {
@@ -25,14 +30,20 @@ proc balance_leaves {} {
   }
   estimate_parasitics -placement
   set means [leaf_means]
-  set target [lindex $means [expr {int(0.97 * ([llength $means] - 1))}] 1]
+  set register_means [lsearch -all -inline -not -glob -index 0 $means clock_macro_*]
+  set target [lindex $register_means [expr {int(0.97 * ([llength $register_means] - 1))}] 1]
+  set macro_lead 50.0
   set tolerance 12.0
   set added 0
   for {set round 0} {$round < 16} {incr round} {
     set inserted 0
     foreach leaf $means {
       lassign $leaf net mean
-      if {$target - $mean < $tolerance} {
+      set goal $target
+      if {[string match clock_macro_* $net]} {
+        set goal [expr {$target - $macro_lead}]
+      }
+      if {$goal - $mean < $tolerance} {
         continue
       }
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
