@@ -491,11 +491,50 @@ Pins and layers
      - clocks, resets, register port, scan
      - below column 3, on M5
 
+The pin placer first ordered the pins within these places to shorten their
+wires. That order, as run r20 left it, is now the block's pin order
+(``views/sru.pins``): one line a pin with its edge, layer, centre along the
+edge and size. The load-store unit and the L2 route to these pins, so the
+floorplan places every pin from the file as fixed and leaves none to the pin
+placer. ``views/pin_order.py`` wrote the file and checks the routed DEF and
+the abstract against it.
+
 Signals use M1 to M7. Horizontal routes over macros use only M6, so east-west
 buses run in the spines and north-south links run over macros on M5 and M7.
 M8 and M9 carry the chip grid. The floorplan is written by a Python
 generator that finds macros by query on their instance names, for example
 ``u_rm_xbar.gen_rm_bank[5].u_rm_bank.u_way1.gen_macro[0].u_macro``.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a functional fix after tape-in freeze
+can be made in metal only. After global placement, 34 clusters are placed
+about 40 um apart along the logic areas: eight in each strip, eight in each
+spine and two in the open slot. Each cluster holds the cells below, 884
+cells in all (1.0% of the 85,914 synthesized cells) and 96 um2 of area
+(0.6% of the standard-cell area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
+     - 4 each
+   * - ``BUFx2_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``,
+       ``AO22x1_ASAP7_75t_L``
+     - 2 each
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 2
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4, each tying 13 spare inputs low
+
+Outputs are left open. The gates, ties and tie nets are held from removal
+and resizing. The spare flops hang on ``clk`` like any other register, so
+that a flop used later is already on a balanced leaf, and are held once the
+tree is built. They are not on a scan chain. ``views/sru.spares`` lists
+every spare cell with its place, from the routed DEF.
 
 Clocking
 --------
@@ -519,12 +558,20 @@ result registers between the bank and the east ports, so the layout copies
 a gate for each further tap that holds at least four of its registers, and
 moves each gate among the registers that it keeps. A gate that keeps a few
 far registers otherwise gets a tree across both groups that is two levels
-deeper than a local one. After the tree is built,
-leaves that arrive early get delay buffers until they lie within 12 ps of
-the arrival that 97% of the leaves reach, and each macro clock pin gets a
-buffer on the nearest register tap. The macro pins are held off the tree
-while it is built, because the tree builder would otherwise give them a
-tree of their own that runs far ahead of the flops.
+deeper than a local one. After the tree is built, each macro clock pin
+gets a buffer on the nearest register tap, and register leaves that arrive
+early get delay buffers until they lie within 12 ps of the arrival that 97%
+of the register leaves reach. The macro pins are held off the tree while it
+is built, because the tree builder would otherwise give them a tree of their
+own that runs far ahead of the flops.
+
+Macro clock pins are aimed 50 ps ahead of that arrival, and get delay
+buffers only when they arrive earlier still. Every macro input must hold for
+50 ps after the macro clock, so with the macros level with the registers the
+write data out of each bank's write buffer needed several hold buffers on
+each of the 5,520 macro inputs. An early macro clock meets that hold
+requirement with the clock itself, and the read path out of the macro gains
+the same 50 ps.
 
 The farthest sinks lie near the north corners of the strips, about 180 um
 across and 316 um up from the pin, so the longest source-to-sink path is
@@ -559,10 +606,16 @@ Test
 
 Full scan runs in 12 chains. Chains 0 to 10 are on ``clk`` and balanced,
 and chain 11 holds the ``reg_clk`` flops. Flops are swapped to scan flops
-after the floorplan and stitched by location after global placement.
+after the floorplan and stitched by location after global placement. Once
+the tree is built, each chain keeps its flops but is put in clock leaf
+order: the flops of a leaf follow one another, and the chain goes from its
+latest leaf to the nearest leaf whose clock arrives no more than 12 ps
+later. By the estimate after the tree, a shift step between leaves then
+captures at most 12 ps after it launches, which the scan flop's
+clock-to-output delay of about 35 ps at FF covers without a hold buffer.
 
 Every flop is on a chain except the four flops of the two reset
-synchronizers. These are ``DFFASRHQNx1_ASAP7_75t_L`` cells with an
+synchronizers and the 68 spare flops. These are ``DFFASRHQNx1_ASAP7_75t_L`` cells with an
 asynchronous set and reset, for which the kit has no scan equivalent, and
 they must hold the domain resets released while the chains shift. No chain
 ends on the first stage of a synchronizer, because the last flop drives
