@@ -186,6 +186,7 @@ include checks/checks.mk
 
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

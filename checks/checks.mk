@@ -54,6 +54,11 @@ check-scan-shift:
 checks-bad-inputs: $(SYNTH_NETLIST) $(BUILD)/place.odb
 	tests/cases/bad_inputs.sh $(SYNTH_NETLIST) $(CHECK_PLACED_DEF) $(CHECK_PLACED_SDC) $(CHECK_CHAINS)
 
+# hold buffers by the path that each one fixes, a report at FF
+.PHONY: hold-classes
+hold-classes:
+	python3 checks/hold_classes.py $(CHECK_FINAL_DEF) $(CHECK_FINAL_SDC) $(CHECK_FINAL_SPEF)
+
 # pin order of the routed DEF and of an abstract written from the same database
 CHECK_PINS_ODB ?= $(BUILD)/final.odb
 CHECK_PINS_DEF ?= $(CHECK_FINAL_DEF)
@@ -65,3 +70,30 @@ check-pin-order:
 	    $(OPENROAD_EXE) -no_init -exit checks/abstract.tcl > $(CHECKS_OUT)/pins/abstract.log 2>&1 || \
 	    { echo "FAIL pin order: no abstract, see $(CHECKS_OUT)/pins/abstract.log"; exit 1; }
 	python3 views/pin_order.py check views/sru.pins --def $(CHECK_PINS_DEF) --lef $(CHECKS_OUT)/pins/abstract.lef
+
+# hand-off views: the delivered constraints against sign-off's, and the
+# timing model against the routed block
+CHECK_FINAL_ODB ?= $(BUILD)/final.odb
+CHECK_VIEWS ?= $(BUILD)/handoff
+CHECK_VIEWS_SPEF ?= $(BUILD)/final.spef
+CHECK_DELIVERED_MODES ?= func shift
+CHECK_VIEWS_TARGETS = check-delivered-sdc-ss check-delivered-sdc-ff check-model-ss check-model-ff
+
+.PHONY: $(CHECK_VIEWS_TARGETS) checks-views-bad-inputs
+
+checks: $(CHECK_VIEWS_TARGETS)
+
+check-delivered-sdc-ss:
+	checks/delivered_sdc.sh SS $(CHECK_FINAL_DEF) $(CHECK_VIEWS_SPEF) $(CHECK_VIEWS) $(CHECK_DELIVERED_MODES)
+
+check-delivered-sdc-ff:
+	checks/delivered_sdc.sh FF $(CHECK_FINAL_DEF) $(CHECK_VIEWS_SPEF) $(CHECK_VIEWS) $(CHECK_DELIVERED_MODES)
+
+check-model-ss:
+	checks/timing_model.sh SS $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS)
+
+check-model-ff:
+	checks/timing_model.sh FF $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS)
+
+checks-views-bad-inputs:
+	tests/cases/views_bad_inputs.sh $(BUILD)

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 stage = "final"
+handoff_build = "build/sru"
 
 [files]
 synth = "build/sru/synth.v"
@@ -462,3 +463,55 @@ build = "tests/faults/damage.sh crossed_enables build/sru/eco.v"
 command = "make -o build/sru/place.odb -o build/sru/eco.odb ci-equiv"
 says = "u_regs.ctrl_counter_enable"
 needs = ["build/sru/place.v", "build/sru/eco.v", "build/sru/synth/stages/*"]
+
+# hand-off views, committed and just built by make handoff
+[[rebuilt]]
+committed = "views/sru.lef"
+built = "$handoff_build/handoff/sru.lef"
+
+[[rebuilt]]
+committed = "views/sru_ss.lib"
+built = "$handoff_build/handoff/sru_ss.lib"
+
+[[rebuilt]]
+committed = "views/sru_ff.lib"
+built = "$handoff_build/handoff/sru_ff.lib"
+
+[[rebuilt]]
+committed = "views/sru_func_ss.sdc"
+built = "$handoff_build/handoff/sru_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views/sru_func_ff.sdc"
+built = "$handoff_build/handoff/sru_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/sru_shift_ss.sdc"
+built = "$handoff_build/handoff/sru_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/sru_shift_ff.sdc"
+built = "$handoff_build/handoff/sru_shift_ff.sdc"
+
+[[rebuilt]]
+committed = "views/sru.pins"
+built = "$handoff_build/handoff/sru.pins"
+
+[[rebuilt]]
+committed = "views/sru.spares"
+built = "$handoff_build/handoff/sru.spares"
+
+# hand-off checks, each on a damaged copy of a built view
+[[fault]]
+name = "delivered_sdc_longer_input_delay"
+build = "python3 tests/cases/delivered_sdc_changed.py $handoff_build/handoff/sru_func_ss.sdc $handoff_build/handoff/sru_func_ss.sdc"
+command = "make --no-print-directory check-delivered-sdc-ss BUILD=$handoff_build CHECK_DELIVERED_MODES=func"
+says = "FAIL delivered_sdc: SS func"
+needs = ["$handoff_build/final.def", "$handoff_build/final.spef", "$handoff_build/handoff/sru_func_ss.sdc"]
+
+[[fault]]
+name = "model_setup_arc_longer"
+build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ss.lib $handoff_build/handoff/sru_ss.lib"
+command = "make --no-print-directory check-model-ss BUILD=$handoff_build"
+says = "FAIL timing_model: SS"
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ss.lib", "$handoff_build/handoff/sru_func_ss.sdc"]

@@ -6,7 +6,9 @@ foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
 read_db $::env(HANDOFF_ODB)
-set ::clock_tree_built 1
+
+# functional mode as sign-off times it, with scan_en held low
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
@@ -15,5 +17,4 @@ write_timing_model -library_name sru_$corner -cell_name sru $out/sru_$corner.lib
 
 if {$corner == "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/sru.lef
-  write_verilog $out/sru.v
 }
