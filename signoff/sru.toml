@@ -511,7 +511,8 @@ needs = ["$handoff_build/final.def", "$handoff_build/final.spef", "$handoff_buil
 
 [[fault]]
 name = "model_setup_arc_longer"
-build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ss.lib $handoff_build/handoff/sru_ss.lib"
-command = "make --no-print-directory check-model-ss BUILD=$handoff_build"
-says = "FAIL timing_model: SS"
-needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ss.lib", "$handoff_build/handoff/sru_func_ss.sdc"]
+# planted in the FF model, since the SS check fails on a clean copy (signoff/pending)
+build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ff.lib $handoff_build/handoff/sru_ff.lib"
+command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
+says = "FAIL timing_model: FF"
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
