@@ -219,11 +219,17 @@ for {set port 0} {$port < 12} {incr port} {
 }
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 check [expr {$spread <= 4}] "clk chains balanced within $spread flops"
+# spare flops stay off the chains, with SI and SE tied low
 set loose 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
     foreach pin {SI SE} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
         incr loose
@@ -232,7 +238,7 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {$loose == 0}] "$loose open SI or SE pins"
-check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+check [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains, $spare_flops spare flops off them"
 
 # routing layers in the flow settings
 set config [open $::env(SRU_CONFIG)]
