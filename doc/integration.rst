@@ -3,61 +3,59 @@ Synonym remap unit integration
 
 ``sru`` is delivered as one routed hard block for each core, placed with its
 west edge against the load-store unit and its east edge toward the L2
-controller. Its outline is 362.34 x 322.92 um as the plan's estimate, and it
-is fixed at RTL freeze from the trial synthesis. The block uses M1 to M7 for
-its signals. M8 and M9 over the outline carry the chip grid, and the top
-routes no signal over the block.
+controller. Its outline, fixed at RTL freeze, is 364.932 x 316.440 um
+(115,479 um2, aspect 1.153). The block uses M1 to M7 for its signals, and
+its LEF obstructs M1 to M7 over the whole outline. M8 and M9 over the outline
+carry the chip grid. The top may route its own signals over the block only on
+M8 and M9, between the grid's straps, and routes none on M7 or below.
 
 Pins
 ----
 
-Pins are placed in regions at the spine mouths, where the buses enter the
-block, and below the open slot of column 3. Within a region the pin placer
-orders the pins to shorten their wires, and the LEF records the result.
+Every signal pin stands at a fixed place given by the pin order file
+(``views/sru.pins``), one line a pin with its edge, layer, centre along the
+edge and width and depth, in um. The order was taken from run r20 and has
+been fixed since, and the layout places every pin from the file, so later
+runs do not move them. ``make check-pin-order`` compares the routed DEF and
+an abstract written from the same database with the file, and runs in CI.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Region
+     - Place, along the edge
      - Ports
      - Pins
      - Layers
    * - west
-     - south spine mouth
-     - ``lookup0_*``, ``lookup1_*``, ``replay_*``
-     - 304
-     - M4, M6
-   * - west
-     - north spine mouth
-     - ``lookup2_*``, ``lookup3_*``
+     - south spine mouth, y = 86.03 to 114.64 um
+     - ``lookup0_*``, ``lookup1_*``
      - 242
-     - M4, M6
+     - M4 (156), M6 (86)
+   * - west
+     - north spine mouth, y = 202.67 to 228.11 um
+     - ``lookup2_*``, ``lookup3_*``, ``replay_*``
+     - 304
+     - M4 (194), M6 (110)
    * - east
-     - south spine mouth
-     - ``fill_*``, ``evict_*``
-     - 174
-     - M4, M6
+     - south spine mouth, y = 112.02 to 114.64 um
+     - ``evict_*``
+     - 43
+     - M4 (28), M6 (15)
    * - east
-     - north spine mouth
-     - ``probe_*``
-     - 155
-     - M4, M6
+     - north spine mouth, y = 202.64 to 230.42 um
+     - ``fill_*``, ``probe_*``
+     - 286
+     - M4 (177), M6 (109)
    * - south
-     - centre of column 3
-     - ``clk``
-     - 1
-     - M5
-   * - south
-     - width of column 3
-     - ``rst_n``, ``reg_*``, ``scan_*``
-     - 107
+     - below column 3, x = 159.76 to 205.16 um
+     - ``clk`` (x = 182.46 um), ``reg_clk``, resets, register port, scan
+     - 108
      - M5
 
-A spine mouth spans its spine less 2 um at each end. At the plan's
-estimated outline the south mouths lie from y = 86.0 to 116.8 um and the
-north mouths from y = 204.8 to 236.9 um, and ``clk`` sits at x = 181.16 um.
-The block has 983 signal pins.
+M4 pins are 0.024 um wide and 0.084 um deep, M6 pins 0.032 um wide and
+0.070 um deep, and M5 pins 0.024 um wide and 0.084 um deep. The block has 983
+signal pins.
 
 Clocks and resets
 -----------------
@@ -81,6 +79,51 @@ Clocks and resets
    * - ``reg_rst_n``
      - Asynchronous, active low, at least 4 ``reg_clk`` periods long, with
        ``reg_clk`` running.
+
+The insertion delay from the ``clk`` pin, with the late derate of the
+constraints, was measured on the routed layout of run r21 by
+``checks/insertion_delay.sh``. The macro clock pins are clocked about 40 ps
+ahead of the flops on purpose, so that the macros' 50 ps input hold time is
+met by the clock (block specification, Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Worst
+     - Mean
+     - Earliest
+     - Spread
+   * - SS
+     - 17,598 flops
+     - 362.3 ps
+     - 329.0 ps
+     - 304.1 ps
+     - 58.2 ps
+   * - SS
+     - 40 macros
+     - 305.1 ps
+     - 287.0 ps
+     - 268.6 ps
+     - 36.5 ps
+   * - FF
+     - 17,598 flops
+     - 251.7 ps
+     - 221.7 ps
+     - 197.2 ps
+     - 54.5 ps
+   * - FF
+     - 40 macros
+     - 211.3 ps
+     - 193.6 ps
+     - 175.3 ps
+     - 36.0 ps
+
+The top balances the ``clk`` pin of each unit so that the mean arrival at
+the block's registers (329.2 ps at SS and 220.3 ps at FF, late) matches the
+arrival at the port registers of the load-store unit and the L2. The Liberty
+models carry the same insertion delay on their ``clk`` pin.
 
 At power-up both resets are applied together. They may be released in any
 order and need no synchronization at the top. Either reset may also be
@@ -134,44 +177,76 @@ mean arrival. The top must therefore balance the three blocks' clock
 arrivals and subtract any remaining skew from the outside budgets. Loads of
 5 fF (west and south) and 10 fF (east) are assumed at the outputs.
 
-The delivered SDC applies these budgets through the sign-off command's SDC
-procedure ``at_mean_arrival``. Before the clock tree it times against the
-ideal clock, and after the tree it adds the reference pin that carries the
-mean arrival at every corner. A top-level flow that reads this SDC must
-provide the same procedure or type in the mean arrival from the block's
-timing report.
+The constraints of the block itself apply these budgets through the sign-off
+command's SDC procedure ``at_mean_arrival``, which the top-level tools do not
+have. The delivered SDCs (``views/sru_func_ss.sdc``, ``sru_func_ff.sdc``,
+``sru_shift_ss.sdc`` and ``sru_shift_ff.sdc``) are generated from the routed
+block by ``views/delivered_sdc.tcl`` and carry the mean arrival as numbers:
+each names the register nearest the mean arrival and gives its early and late
+arrival at that corner (at SS 282.6 ps early and 329.2 ps late, at FF 193.4 ps
+and 220.3 ps for ``clk``). ``make check-delivered-sdc-ss`` and
+``check-delivered-sdc-ff`` time the routed block with both SDCs and compare
+the worst setup and hold slack of every port, within 0.5 ps.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into
-``build/sru/handoff/``.
+``make handoff`` builds every view from the final routed database into
+``build/sru/handoff/``. The LEF, the Liberty models, the delivered SDCs, the
+pin order and the spare cell list are also committed in ``views/``, and
+sign-off compares them with the ones just built. The GDS, SPEF and routed
+netlist are built only, never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Contents
+     - Contents and check
    * - GDS
      - ``sru.gds``
-     - layout merged with the standard cells and macros
+     - layout merged with the standard cells and macros, judged by sign-off's
+       DRC and LVS
    * - LEF
      - ``sru.lef``
-     - abstract with pins, M1 to M7 obstructions and the M8 and M9 supply
-       straps
+     - abstract with the pins, M1 to M7 obstructions and the supply pins
    * - Liberty
      - ``sru_ss.lib``, ``sru_ff.lib``
-     - timing model of the block at SS and FF, referred to the ``clk`` pin
+     - timing model in function mode at SS and FF, written one corner a
+       session without driving cells. ``make check-model-ss`` and
+       ``check-model-ff`` time a wrapper around the model with the
+       delivered SDC and compare each port's setup, hold and
+       clock-to-output figures with the routed block, within 1% or 1 ps,
+       and the ``clk`` insertion delay with the insertion delay report
    * - netlist
      - ``sru.v``
-     - routed netlist with scan stitched
+     - routed netlist with scan stitched and the spare cells
    * - SPEF
      - ``sru.spef``
-     - parasitics of the routed block
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so one file serves both corners
    * - SDC
-     - ``sru_func.sdc``, ``sru_shift.sdc``
-     - the block's constraints in both modes
+     - ``sru_{func,shift}_{ss,ff}.sdc``
+     - the constraints of each mode and corner with the mean clock arrival
+       written in, checked as Timing describes
+   * - pin order
+     - ``sru.pins``
+     - every signal pin's edge, layer, place and size
+   * - spare cells
+     - ``sru.spares``
+     - every spare cell with its master and place
+
+Two limits of the models are known (run r21). The SS model is 5.9 ps
+optimistic on the setup of ``lookup2_req_valid`` (64.2 ps against 58.4 ps in
+the block), so ``check-model-ss`` fails on that port, and the item stands
+open. The SS model also carries a minimum ``clk`` period of 851.6 ps from the
+layout tool's own timer, although sign-off times the same layout at 847 ps
+with 24.8 ps of setup slack to spare. The top should take the block's
+internal timing from the sign-off report and not from that arc. Reset
+recovery through ``rst_n`` and ``reg_rst_n`` is checked in the block against
+a maximum delay that ignores clock latency, which the model cannot express,
+so the top takes the reset budget from Clocks and resets and not from the
+model.
 
 Power
 -----
@@ -182,12 +257,15 @@ the M9 feed points, which assume each rail's bumps on a 50 um pitch under
 16 um pads, about 42 points per rail. A different bump pattern over the
 block requires the block's drop to be computed again.
 
-The block takes 3% of the supply for its own static drop on each rail,
-measured with its M9 feed points held at the full supply, at the workload's
-power and with 2.5 mW for each macro (100 mW for 40 macros). Any drop in the
-top's grid and bumps ahead of those points adds to it, so the top must keep
-its own share within the chip's budget less this 3%. The logic's power
-comes from the testbench's workload run, which has not been measured yet.
+On the testbench's workload at the typical corner, sign-off measured
+277.3 mW (run r21): 233.7 mW for the 40 macros at the assumed 2.5 mW each
+with their Liberty power, 14.1 mW in the clock tree and 5.4 mW of leakage.
+The worst static drop was 2.18% (15.3 mV), with the M9 feed points held at
+the full supply. The block takes 3% of the supply for its own static drop on
+each rail. Any drop in the top's grid and bumps ahead of those points adds
+to it, so the top must keep its own share within the chip's budget less this
+3%. Because the macro models carry no power of their own, both figures are
+estimates.
 
 Scan
 ----
@@ -201,12 +279,27 @@ Scan
      - 1 during shift, 0 in functional use. While it is 1, every SRAM chip
        enable is held off.
    * - ``scan_in[k]``, ``scan_out[k]``
-     - chain k. Chains 0 to 10 are on ``clk`` and balanced, and chain 11 is
-       on ``reg_clk``.
+     - chain k. Chains 0 to 10 are on ``clk`` and balanced, with 1,593 or
+       1,594 flops, and chain 11 holds the 51 ``reg_clk`` flops.
 
 Shift runs at 100 MHz on both clocks, with both resets high. The four reset
-synchronizer flops are not on any chain. Chain lengths are recorded with the
-run that stitched them.
+synchronizer flops and the 68 spare flops are not on any chain. The chains
+are stitched by location and then put in clock leaf order after the tree is
+built, so their order changes with each layout run. The order of the
+delivered layout is in ``build/sru/scan_chains.txt`` of that run, which
+``make check-scan-shift`` shifts through.
+
+Spare cells
+-----------
+
+The block carries 884 spare cells for metal-only changes, in 34 clusters
+about 40 um apart along the west and east strips, both spines and the open
+slot. Each cluster holds 4 each of NAND2, NOR2 and INV, 2 each of BUF, AOI22,
+OAI22 and AO22, 2 scan flops on ``clk`` and 4 TIELO cells that tie every
+spare input low. Outputs are open. They take 96 um2 (0.6% of the
+standard-cell area) and add the clock pins of 68 flops and the leakage of
+the cells to the power above. ``views/sru.spares`` lists each with its
+place, and the block specification, Spare cells, gives the rule.
 
 Throughput
 ----------

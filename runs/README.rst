@@ -213,6 +213,17 @@ A record of each run that decided something follows the table.
      - 16,071 (63.1% with macros)
      - `r20-gate-copies.rst`_
 
+   * - r21
+     - fixed pins, spare cells, early SRAM clocks, scan order by arrival,
+       views; whole sign-off, SIGNOFF PASS
+     - +24.8 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 15,869 (62.9% with macros)
+     - `r21-closure.rst`_
+
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
 .. _r4-retiming.rst: r4-retiming.rst
@@ -221,3 +232,4 @@ A record of each run that decided something follows the table.
 .. _r18-signoff.rst: r18-signoff.rst
 .. _r19-rebuild-and-equivalence.rst: r19-rebuild-and-equivalence.rst
 .. _r20-gate-copies.rst: r20-gate-copies.rst
+.. _r21-closure.rst: r21-closure.rst
