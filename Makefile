@@ -20,6 +20,7 @@ all: final
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/mutant_proofs.mk
 
 # layout runs repeat exactly only at a fixed thread count
 export NUM_CORES ?= 8
