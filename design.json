@@ -68,7 +68,8 @@
       "+test=resets +seed=8",
       "+test=backpressure +seed=9",
       "+test=same_page +seed=10",
-      "+test=walker +seed=11"
+      "+test=walker +seed=11",
+      "+test=stalls +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1901,6 +1901,7 @@ module sru_tb;
       "registers": test_registers();
       "resets": test_resets();
       "walker": test_walker();
+      "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run(test);

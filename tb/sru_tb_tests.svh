@@ -850,6 +850,33 @@
     lookup_expect(0, page_second[swept], 1'b0, '0, "alias of the page swept under load");
   endtask
 
+  // a swept entry in every row of one remap bank, then one install to each row in row order,
+  // a fixed number of cycles apart, while the walker clears the bank
+  task automatic chase_walker(int bank, int spacing, int live [4], ref logic [31:0] sweeps);
+    int swept;
+    key_t old_keys [$];
+    key_t new_keys [$];
+    swept = add_synonym_page(random_ppn());
+    fill_times(page_ppn[swept], page_owner[swept], 1);
+    for (int row = 0; row < (1 << REMAP_ROW_BITS); row++) begin
+      old_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
+      new_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
+      void'(push_probe(page_ppn[swept], old_keys[row]));
+    end
+    drain(30);
+    void'(push_evict(page_ppn[swept], 1));
+    page_lines[swept] = 0;
+    sweeps++;
+    foreach (new_keys[row]) begin
+      void'(push_probe(page_ppn[live[row % 4]], new_keys[row]));
+      wait_cycles(spacing);
+    end
+    wait_sweeps_done(sweeps, $sformatf("sweep of remap bank %0d", bank));
+    drain(20);
+    lookups_expect(new_keys, 1'b1, '{page_owner[live[0]], page_owner[live[1]], page_owner[live[2]], page_owner[live[3]]},
+                   "install that met the walker");
+  endtask
+
   // the walker against a full remap table, and installs that meet it on the row it has just read
   task automatic test_walker();
     int swept;
@@ -884,30 +911,77 @@
     // bank by bank, a swept entry in every row and one install to each row, every three cycles
     // in row order. That is faster than the walker clears rows and slower than it passes clean
     // ones, so it keeps catching up with the installs and reads rows just before they are written
-    for (int bank = 0; bank < REMAP_BANKS; bank++) begin
-      swept = add_synonym_page(random_ppn());
-      fill_times(page_ppn[swept], page_owner[swept], 1);
-      old_keys.delete();
-      new_keys.delete();
-      for (int row = 0; row < (1 << REMAP_ROW_BITS); row++) begin
-        old_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
-        new_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
-        void'(push_probe(page_ppn[swept], old_keys[row]));
-      end
-      drain(30);
-      void'(push_evict(page_ppn[swept], 1));
-      page_lines[swept] = 0;
-      sweeps++;
-      foreach (new_keys[row]) begin
-        void'(push_probe(page_ppn[live[row % 4]], new_keys[row]));
-        wait_cycles(3);
-      end
-      wait_sweeps_done(sweeps, $sformatf("sweep of remap bank %0d", bank));
-      drain(20);
-      lookups_expect(new_keys, 1'b1, '{page_owner[live[0]], page_owner[live[1]], page_owner[live[2]], page_owner[live[3]]},
-                     "install that met the walker");
-    end
+    for (int bank = 0; bank < REMAP_BANKS; bank++) chase_walker(bank, 3, live, sweeps);
     test_saturated_sweep(sweeps);
     drain(50);
     check_counters("walker");
+  endtask
+
+  // installs that meet the walker while it waits to clear their row, then conflict stalls on
+  // every port until the stall counter has passed bit 20
+  task automatic test_stalls();
+    int live [4];
+    logic [31:0] sweeps;
+    int hot;
+    int rm_bank;
+    logic [31:0] stalls;
+    logic [31:0] last;
+    bit counted;
+    bit stopped;
+    longint start;
+    watchdog_cycles = 400000;
+    sweeps = 0;
+
+    // Installs five cycles apart reach a row three cycles after the walker read it, while its
+    // clear still waits. Three cycles apart, as in the walker run, they never do, because the
+    // walker reads only between installs.
+    for (int i = 0; i < 4; i++) begin
+      live[i] = add_synonym_page(random_ppn());
+      fill_times(page_ppn[live[i]], page_owner[live[i]], 1);
+    end
+    for (int i = 0; i < 2; i++) chase_walker($urandom_range(REMAP_BANKS - 1), 5, live, sweeps);
+
+    // every lookup port waits on one remap bank and every L2 port on one reverse-map bank, and
+    // back-to-back flushes hold all lookups
+    hot = $urandom_range(REMAP_BANKS - 1);
+    rm_bank = $urandom_range(RM_BANKS - 1);
+    pool_first = page_ppn.size();
+    for (int set = 0; set < 64; set++) void'(add_page(ppn_in_set(rm_bank, set * 4), random_key(), random_key()));
+    fill_second_pct = 0;
+    probe_second_pct = 0;
+    evict_max_lines = 4;
+    traffic(0, 100, 100, 100);
+    last = 0;
+    counted = 1'b0;
+    stopped = 1'b0;
+    start = cycle;
+    fork
+      begin
+        while (!counted && !stopped && cycle - start < 300000) begin
+          start_flush();
+          finish_flush();
+          reg_read(counter_address(EV_CONFLICT_STALLS), stalls);
+          checks_register++;
+          if (stalls < last) begin
+            fail($sformatf("conflict_stalls fell from %0d to %0d", last, stalls));
+            stopped = 1'b1;
+          end
+          last = stalls;
+          if (stalls > (1 << 20) + 64) counted = 1'b1;
+        end
+        stopped = 1'b1;
+      end
+      begin
+        while (!stopped) begin
+          for (int p = 0; p < LOOKUP_PORTS; p++) begin
+            while (lookup_queue[p].size() < 2) void'(push_lookup(p, key_in_bank(hot)));
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    $display("conflict_stalls %0d after %0d cycles", stalls, cycle - start);
+    if (!counted) fail($sformatf("conflict_stalls reached only %0d in %0d cycles", stalls, cycle - start));
+    drain(900);
+    check_counters("stalls");
   endtask

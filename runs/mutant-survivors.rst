@@ -1,0 +1,193 @@
+Mutant survivors and the unreached walker branch
+================================================
+
+The mutant check of the function sign-off at run r20 left four survivors
+(0, 28, 100 and 103 of the draw), and no bench run reached the branch of the
+remap bank walker at lines 270 and 271 of ``sru_remap_bank.sv``, where an
+install writes the row that the walker has found swept and still has to
+clear. The RTL and the mutant draw were left as they were. One bench run was
+added, which is the twelfth and last that sign-off allows, and the three
+other survivors were taken to the equivalence checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+     - Answer
+     - Result
+   * - mutant 0
+     - bit 20 of ``conflict_stalls`` stuck at 0 at the adder input
+     - run ``+test=stalls +seed=12``
+     - caught
+   * - lines 270 and 271
+     - not reached
+     - run ``+test=stalls +seed=12``
+     - reached, lines and branches 100%
+   * - mutant 28
+     - in reverse-map bank 3, a select bit of the write-buffer bypass
+       cleared instead of held when its gated clock ticks without a grant
+     - proof, ``mutant-proof-28``
+     - no answer within the budget, survivor stays
+   * - mutant 100
+     - ``probe_sent`` of the reverse-map crossbar without its reset
+     - proof, ``mutant-proof-100``
+     - no answer within the budget, survivor stays
+   * - mutant 103
+     - bit 4 of the next init row inverted, so init visits the rows in
+       another order
+     - proof, ``mutant-proof-103``
+     - not equivalent at the macro pins, survivor stays
+
+New bench run
+-------------
+
+The stalls run first repeats the walker chase of the walker run on two
+remap banks with the installs five cycles apart instead of three. The
+walker reads only in cycles without an install, so at three cycles an
+install can never arrive exactly three cycles after the read of its row,
+which is the only cycle in which the clear is still pending without a walk
+grant. At five cycles it does, once at row 1 of each bank with every seed
+tried (12, 13 and 14). Every install must then answer remapped after the
+sweep, which fails if the pending clear is not marked stale.
+
+It then holds all four lookup ports on one remap bank and the fill, probe
+and eviction ports on one reverse-map bank, and starts remap flushes back to
+back, which hold every lookup. That gives about 5.9 conflict stalls a cycle,
+against a maximum of 7. The counter is read after each flush and must never
+fall. With bit 20 stuck at the adder input the counter cannot pass
+2^20 + 6, so the run also requires it to pass 2^20 + 64 within 300,000
+cycles.
+
+.. code-block:: text
+
+   conflict_stalls 1050240 after 178019 cycles
+   test stalls: 184252 cycles, 86649 lookups and 111954 reverse-map operations accepted
+   BENCH PASS
+
+The run takes 3.8 s in the sign-off build of the bench (Verilator), against
+0.2 to 0.7 s for each of the other eleven runs, and all twelve together take
+8.2 s, inside the 40 s that sign-off aims at. The mutant check limits each
+mutant run to 10 s plus five times its own time, and gatesim repeats it at
+about 2.6k cycles a second, so the run adds about 70 s to each of the eight
+gatesim starts. Design.json still gives the bench as 5 s, which the added run
+exceeds. No check was seen to read that figure.
+
+The patches ``mutant_0.patch`` and ``mutant_clear_kept.patch`` in
+``tests/cases`` are the bad inputs of the run. The first is mutant 0 as RTL,
+the second drops lines 270 and 271. On the simulator both fail the stalls
+run, and the walker run still passes on the second:
+
+.. code-block:: text
+
+   mutant 0, +test=stalls +seed=12: BENCH FAIL: 2 errors
+     ERROR ... cycle 182279: conflict_stalls fell from 1047316 to 1664
+   mutant clear_kept, +test=stalls +seed=12: BENCH FAIL: 2 errors
+     ERROR ... cycle 2059: install that met the walker: lookup asid efaa vpn 79daa3c90 answered remapped 0 ...
+   mutant clear_kept, +test=walker +seed=11: BENCH PASS
+
+The walker run's chase became the task ``chase_walker``, called with the
+old spacing of three, and gave the same log as before line for line.
+
+Equivalence proofs
+------------------
+
+``tools/mutant_proofs.mk`` applies each ``tests/cases/mutant_NAME.patch`` to
+a copy of ``rtl/``, synthesizes the copy with the block's own synthesis
+script, and proves the netlist against the unchanged RTL with the job of
+``make equiv`` (mode replace, from both resets, ``scan_en`` held at 0). The
+checker compares every macro pin in every cycle, so both designs hold the
+macro address and write data at 0 while the macro model ignores them.
+Until the Makefile includes the file, the proofs run as:
+
+.. code-block:: text
+
+   make -f Makefile -f tools/mutant_proofs.mk MUTANT_PROOF_DIR=/var/cache/sru-build/tests/proofs/make \
+       MUTANT_BUDGET_S=2400 MUTANT_EQUIVALENT="103 100 28" mutant-proofs
+
+The patches of mutants 28, 100 and 103 pass all twelve runs on the
+simulator, as the mutants of the draw do. The masking of the macro pins
+rests on the macro model, which reads the address only with the chip enable
+high and the write data only in a write, and was not proved itself.
+
+The four jobs took 68 minutes at 4 threads and ended as below, so the
+target fails:
+
+.. code-block:: text
+
+   mutant proofs: 103 ended at exit 1, expected 0
+   mutant proofs: 100 ended at exit 2, expected 0
+   mutant proofs: 28 ended at exit 2, expected 0
+   mutant proofs: 1 passed, 3 failed
+
+Mutant 103 is not equivalent at the macro pins. The checker found the
+difference in 3 minutes (exit 1), at bit 4 of the address of way 0 of
+reverse-map bank 0 in the first write of init.
+
+The mutant's init writes zero to all 256 rows in 256 cycles in another
+order (row 16, 1, 18, 3 and so on) and ends in the same cycle, and init_row
+is read only during init. At the block's ports it is therefore equivalent
+only through the macro contents, which the checker does not model, since it
+compares macros at their pins. No test can catch it, and no proof of its
+equivalence at the ports was made, so it stays a survivor.
+
+Mutant 28 changes a select that is reloaded with every operation before it
+is used. Its difference reaches the write-buffer slots, which are loaded
+during reset, and it stays there until the slots are used again. A proof
+needs a relation that ties the slot contents to the buffer count, which the
+checker did not find in 30 minutes (exit 2). A proof of the reverse-map
+bank alone, run by hand, failed at once on grants that are not one-hot,
+which the crossbar never makes but the bank's own inputs allow. Mutant 100 needs a similar relation after each later
+reset, when ``probe_sent`` may keep a bit that loads the probe shadows while
+init holds every request. The checker gave no answer for it after 29
+minutes (exit 2, with no relation between the registers found). A job that
+allows no reset after the first one, under which both mutants would reduce
+to a one-to-one relation, is refused by the checker, because the reset input
+would then be held in reset.
+
+The proof job was seen to fail on two bad inputs. ``mutant_ready_in_init``
+makes the L2 request ports ready during init and must end at exit 1. It
+did, in 6 minutes, at ``evict_req_ready``. ``mutant_28_loaded`` clears the
+select of mutant 28 where it is loaded, which the victims run catches on the
+simulator (2 errors), but the checker gave no answer for it either (exit 2
+after 32 minutes, with no relation between the registers found). It is kept
+out of the default list for that reason and can be run as
+``mutant-proof-28_loaded``.
+
+Function sign-off
+-----------------
+
+``signoff run signoff/sru.toml --only design,bench,mutants,coverage --out
+build/tests/so-function -j 4`` took 28 minutes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 27 s
+   PASS  coverage     3 of 3 items passed, 524 s
+   PASS  bench        16 of 16 items passed, 989 s
+   PASS  mutants      2 of 2 items passed, 1696 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - now
+   * - mutants caught, all
+     - 28 of 30, 1 proved equivalent
+     - 29 of 30, 1 proved equivalent
+   * - mutants caught, control
+     - 18 of 20, 1 proved equivalent
+     - 18 of 20, 1 proved equivalent
+   * - lines covered
+     - 660 of 662
+     - 662 of 662
+   * - branches covered
+     - 278 of 279
+     - 279 of 279
+   * - bench runs, time in the sign-off build
+     - 11, 5.2 s
+     - 12, 8.2 s
+
+Mutant 0 is caught by ``test=stalls,seed=12``. Mutants 28, 100 and 103 are
+still survivors. Gatesim was not run.
