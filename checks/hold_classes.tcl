@@ -31,33 +31,13 @@ set out [input OUT]
 set work [input WORK]
 set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "FF"}]
 set root [file dirname [file dirname [file normalize [info script]]]]
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] asap7.tcl]
 
-# libraries of the corner, as the insertion delay check takes them
-set libraries {}
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    if {[llength $found]} {
-      lappend libraries [lindex $found 0]
-    }
-  }
-}
-if {[llength $libraries] != 15} {
-  fail "expected 15 cell libraries for $corner, found [llength $libraries]"
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
-foreach library $libraries {
-  read_liberty $library
-}
+# libraries of the corner
+read_corner_libraries $corner
 
 # layout and parasitics
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef [glob $platform/lef/asap7sc7p5t_28_${vt}_1x_*.lef]
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $design
+read_layout $design
 read_spef $spef
 
 # constraints

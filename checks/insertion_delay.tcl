@@ -24,40 +24,14 @@ set design [input DESIGN]
 set sdc [input SDC]
 set limit [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 380}]
 set clock_port clk
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] asap7.tcl]
 
 # libraries of the corner
-# The SRAM view exists for the typical corner only. It gives no delay up to the
-# macro clock pin, so it serves both corners here.
-set libraries {}
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    # the oldest release where two exist, as the flow takes
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    if {[llength $found]} {
-      lappend libraries [lindex $found 0]
-    }
-  }
-}
-if {[llength $libraries] != 15} {
-  fail "expected 15 cell libraries for $corner, found [llength $libraries]"
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
-foreach library $libraries {
-  read_liberty $library
-}
+read_corner_libraries $corner
 
 # layout
-if {[string match *.odb $design]} {
-  read_db $design
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef [glob $platform/lef/asap7sc7p5t_28_${vt}_1x_*.lef]
-  }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_def $design
-}
+read_layout $design
+
 # The constraints name the slow library for the driving cells of the ports.
 # At FF the same cells are taken from the fast library, since the slow one is
 # not loaded.
