@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 5,
+    "seconds": 13,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -14,6 +14,7 @@ module sru_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
 
+  localparam int SYNC_EDGES = 2;
   localparam int INIT_CYCLES = 256;
   localparam int READY_LIMIT = 270;
   localparam int SWEEP_MARGIN = 8;
@@ -1107,6 +1108,12 @@ module sru_tb;
     return taken;
   endfunction
 
+  function automatic bit any_request_ready();
+    bit high = fill_req_ready | probe_req_ready | evict_req_ready;
+    for (int p = 0; p < LOOKUP_PORTS; p++) high |= lookup_req_ready[p];
+    return high;
+  endfunction
+
   // the four-state simulator carries unknowns that a plain compare would let through
   function automatic void check_known();
     bit unknown;
@@ -1153,6 +1160,11 @@ module sru_tb;
       end
       if (release_edges <= INIT_CYCLES && any_accept()) begin
         fail($sformatf("a request port accepted a transfer %0d edges after rst_n rose, before init could end", release_edges));
+      end
+
+      // the scoreboard samples before the edge takes effect, so ready can first show at the edge after the last init edge
+      if (release_edges <= SYNC_EDGES + INIT_CYCLES && any_request_ready()) begin
+        fail($sformatf("a request ready is high %0d edges after rst_n rose, before init could end", release_edges));
       end
 
       // responses first, so that a replay may leave with its probe response
