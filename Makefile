@@ -185,10 +185,11 @@ model:
 # sign-off of the whole block, and the checks run on every landing
 include checks/checks.mk
 
+# SIGNOFF_FLAGS=--release for a release
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -236,13 +236,20 @@ netlist are built only, never committed.
      - ``sru.spares``
      - every spare cell with its master and place
 
-Two limits of the models are known (run r21). The SS model is 5.9 ps
-optimistic on the setup of ``lookup2_req_valid`` (64.2 ps against 58.4 ps in
-the block), so ``check-model-ss`` fails on that port, and the item stands
-open. The SS model also carries a minimum ``clk`` period of 851.6 ps from the
+The model writer times one kind of path too short: through a full adder's
+carry output into its own sum output. On the routed block this made the SS
+setup of ``lookup2_req_valid`` 5.9 ps optimistic (64.2 ps against 58.4 ps in
+the block, run r21). After each model is written, the build times every port
+of the block and of the model, and raises an input's setup or hold
+constraints by the difference wherever the model is more than 1 ps
+optimistic. The SS model carries one such arc, marked by a comment in the
+file. The SS model also carries a minimum ``clk`` period of 851.6 ps from the
 layout tool's own timer, although sign-off times the same layout at 847 ps
-with 24.8 ps of setup slack to spare. The top should take the block's
-internal timing from the sign-off report and not from that arc. Reset
+with 24.8 ps of setup slack to spare. That timer gives the full adder's arcs
+longer delays than OpenROAD's: on the path into bit 31 of event counter 8,
+through six adders, it finds -4.6 ps where OpenROAD finds +41.8 ps. The top
+should take the block's internal timing from the sign-off report and not
+from that arc. Reset
 recovery through ``rst_n`` and ``reg_rst_n`` is checked in the block against
 a maximum delay that ignores clock latency, which the model cannot express,
 so the top takes the reset budget from Clocks and resets and not from the

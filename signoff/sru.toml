@@ -511,7 +511,6 @@ needs = ["$handoff_build/final.def", "$handoff_build/final.spef", "$handoff_buil
 
 [[fault]]
 name = "model_setup_arc_longer"
-# planted in the FF model, since the SS check fails on a clean copy (signoff/pending)
 build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ff.lib $handoff_build/handoff/sru_ff.lib"
 command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
 says = "FAIL timing_model: FF"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the delivered SDC check and the timing model check on views with one
-# deliberate fault each. Both checks must fail with their own failing line.
+# Runs the delivered SDC check, the timing model check and the model margin
+# on views with one deliberate fault each. Each must fail with its own line.
 # usage: tests/cases/views_bad_inputs.sh [BUILD]
 set -uo pipefail
 
@@ -13,14 +13,14 @@ bad=$out/bad_views
 export CHECKS_OUT=$bad/out
 
 for input in "$build/final.def" "$build/final.odb" "$build/final.spef" "$build/final.sdc" \
-    "$views/sru_func_ss.sdc" "$views/sru_ss.lib"; do
+    "$views/sru_func_ss.sdc" "$views/sru_ss.lib" "$views/margin_ss/block.tsv" "$views/margin_ss/wrapper.tsv"; do
   if [[ ! -s $input ]]; then
     echo "bad inputs: cannot read $input"
     exit 1
   fi
 done
 rm -rf "$bad"
-mkdir -p "$bad/sdc" "$bad/model"
+mkdir -p "$bad/sdc" "$bad/model" "$bad/margin"
 
 caught=0
 missed=0
@@ -56,6 +56,18 @@ else
   echo "== timing_model: bad input not made"
   missed=$((missed + 1))
 fi
+
+# model margin: the model 3 ps optimistic on an output, then 25 ps on an input
+margin_case() {
+  local name=$1 port=$2 step=$3
+  awk -F '\t' -v OFS='\t' -v port="$port" -v step="$step" '$1 == port { $3 += step } { print }' \
+    "$views/margin_ss/wrapper.tsv" > "$bad/margin/$name.tsv"
+  cp "$views/sru_ss.lib" "$bad/margin/$name.lib"
+  expect_failure "$name" "model_margin: $port setup is [0-9.]+ ps better" \
+    python3 views/model_margin.py SS "$bad/margin/$name.lib" "$views/margin_ss/block.tsv" "$bad/margin/$name.tsv"
+}
+margin_case margin_output lookup0_rsp_valid 3
+margin_case margin_input lookup0_req_valid 25
 
 echo "bad inputs: $caught caught, $missed missed"
 [[ $missed -eq 0 ]]
