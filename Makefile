@@ -186,7 +186,8 @@ model:
 include checks/checks.mk
 
 # SIGNOFF_FLAGS=--release for a release
-signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb
+# The placed netlist is the golden of the layout equivalence fault.
+signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/place.v
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
