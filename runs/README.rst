@@ -223,6 +223,16 @@ A record of each run that decided something follows the table.
      - 0
      - 15,869 (62.9% with macros)
      - `r21-closure.rst`_
+   * - r22
+     - release 1.0 from an empty build folder, r21's layout, model margin;
+       whole sign-off with --release, SIGNOFF PASS
+     - +24.8 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 15,869 (62.9% with macros)
+     - `r22-release.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -233,3 +243,4 @@ A record of each run that decided something follows the table.
 .. _r19-rebuild-and-equivalence.rst: r19-rebuild-and-equivalence.rst
 .. _r20-gate-copies.rst: r20-gate-copies.rst
 .. _r21-closure.rst: r21-closure.rst
+.. _r22-release.rst: r22-release.rst
