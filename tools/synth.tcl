@@ -22,10 +22,13 @@ read_lef -library $platform/lef/fakeram_256x128.lef
 # Every inferred flop must have an SDFH twin for the scan swap after the
 # floorplan. Scan flops, clock gates and the reset synchronizer cells come
 # only from the RTL, and the thin cells are barred as in the layout flow.
+# The full adder is barred because the timing model writer times its
+# internal CON to SN arc apart from sign-off (tools/model_probe).
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DFFASRHQNx1_*
     DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+    FAx1_*
 }
 
 # Registers keep their names and stored polarity, so that sign-off can pair

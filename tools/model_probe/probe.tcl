@@ -1,4 +1,4 @@
-# usage: NETLIST=file.v [MODEL=file.lib] OUT=file.lib laypnr -no_init -exit probe.tcl
+# usage: NETLIST=file.v [OUT=file.lib] | MODEL=file.lib, TOOL -no_init -exit probe.tcl
 set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*]
 foreach library $libraries {
   read_liberty $library
@@ -21,6 +21,6 @@ if {![info exists ::env(MODEL)]} {
 }
 puts "setup slack of c: [format %.2f [get_property [get_ports c] slack_max]] ps"
 
-if {![info exists ::env(MODEL)]} {
+if {[info exists ::env(OUT)]} {
   write_timing_model -library_name probe -cell_name probe $::env(OUT)
 }
