@@ -204,7 +204,7 @@ include views/handoff.mk
 # without running.
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
-CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
 CI_STEPS = ci-function ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 .PHONY: $(CI_STEPS)
 
@@ -231,6 +231,10 @@ ci-scan: $(BUILD)/eco.odb
 ci-pins: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory check-pin-order CHECK_PINS_ODB=$(BUILD)/eco.odb CHECK_PINS_DEF=$(BUILD)/eco.def \
 	    CHECKS_OUT=$(CI_OUT)/pins
+
+# the committed abstract's M8 and M9 against the grid of the layout just built
+ci-abstract: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory check-abstract-grid CHECK_ABSTRACT=views/sru.lef CHECK_FINAL_DEF=$(BUILD)/eco.def
 
 ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equiv EQUIV_NETLIST=$(BUILD)/place.v

@@ -97,3 +97,13 @@ check-model-ff:
 
 checks-views-bad-inputs:
 	tests/cases/views_bad_inputs.sh $(BUILD)
+
+# abstract's M8 and M9 against the routed grid
+CHECK_ABSTRACT ?= $(CHECK_VIEWS)/sru.lef
+
+.PHONY: check-abstract-grid
+
+checks: check-abstract-grid
+
+check-abstract-grid:
+	python3 checks/abstract_grid.py $(CHECK_ABSTRACT) $(CHECK_FINAL_DEF)

@@ -110,7 +110,45 @@ def reported_insertion(report):
     return float(match.group(1))
 
 
-def compare(corner, block, model, path_max, path_min, latency, sdc, insertion):
+def minimum_periods(library):
+    text = open(library).read()
+    if not re.search(r'^\s*time_unit\s*:\s*"1ps"\s*;', text, re.M):
+        raise Unreadable("%s is not in ps" % library)
+    periods = {}
+    pattern = (r'related_pin\s*:\s*"(\w+)"\s*;\s*timing_type\s*:\s*minimum_period\s*;\s*'
+               r'rise_constraint\(scalar\)\s*\{\s*values\("([\d.]+)"\);\s*\}\s*'
+               r'fall_constraint\(scalar\)\s*\{\s*values\("([\d.]+)"\);')
+    for clock, rise, fall in re.findall(pattern, text):
+        periods[clock] = max(periods.get(clock, 0.0), float(rise), float(fall))
+    if text.count("minimum_period") != len(re.findall(pattern, text)):
+        raise Unreadable("a minimum_period arc of %s is not a pair of scalars" % library)
+    return periods
+
+
+def clock_periods(sdc):
+    periods = {}
+    for line in open(sdc).read().splitlines():
+        match = re.match(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)\s", line)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    return periods
+
+
+def period_misses(library, sdc):
+    """Each clock whose model minimum period exceeds the delivered period."""
+    model = minimum_periods(library)
+    delivered = clock_periods(sdc)
+    if set(delivered) != set(CLOCKS) or not set(CLOCKS) <= set(model):
+        raise Unreadable("clocks %s in %s, minimum periods for %s in %s" % (
+            sorted(delivered), sdc, sorted(model), library))
+    for clock in CLOCKS:
+        print("minimum_period %s %.1f ps, clock period %.1f ps" % (clock, model[clock], delivered[clock]))
+    return ["%s minimum_period %.1f ps above its %.1f ps period" % (clock, model[clock], delivered[clock])
+            for clock in CLOCKS if model[clock] > delivered[clock]]
+
+
+def compare(corner, library, block, model, path_max, path_min, latency, sdc, insertion):
+    periods = period_misses(library, sdc)
     allowed = bases((path_max, path_min))
     rows, ports = differences(load(block), load(model),
                               lambda port, check: max(1.0, 0.01 * allowed.get((port, check), 0.0)), skip=CLOCKS)
@@ -129,7 +167,9 @@ def compare(corner, block, model, path_max, path_min, latency, sdc, insertion):
     where = " at %s %s" % largest[1][1:3] if largest[1] else ""
     summary = "%s %d ports, %d values outside 1%% or 1 ps, largest difference %.2f ps%s; clk insertion %.1f ps in the model, %.1f ps reported" % (
         corner, len(ports), len(over), largest[0], where, carried, reported)
-    if over or not insertion_ok:
+    if periods:
+        summary += "; " + ", ".join(periods)
+    if over or not insertion_ok or periods:
         print("FAIL timing_model: " + summary)
         return 1
     print("PASS timing_model: " + summary)

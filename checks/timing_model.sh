@@ -53,7 +53,7 @@ CHECKS_OUT=$work "$root/checks/insertion_delay.sh" "$corner" "$design" "$final_s
 grep -q '^PASS insertion_delay\|^FAIL insertion_delay: .*above' "$work/insertion.txt" ||
   fail "no insertion delay report, $(tail -n 1 "$work/insertion.txt")"
 
-python3 "$root/checks/timing_model.py" compare "$corner" "$work/block.tsv" "$work/wrapper.tsv" \
+python3 "$root/checks/timing_model.py" compare "$corner" "$model" "$work/block.tsv" "$work/wrapper.tsv" \
   "$work/paths_max.json" "$work/paths_min.json" "$work/latency.txt" "$delivered" "$work/insertion.txt" > "$work/compare.txt"
 status=$?
 grep -v '^PASS\|^FAIL' "$work/compare.txt"

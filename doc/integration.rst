@@ -7,7 +7,9 @@ controller. Its outline, fixed at RTL freeze, is 364.932 x 316.440 um
 (115,479 um2, aspect 1.153). The block uses M1 to M7 for its signals, and
 its LEF obstructs M1 to M7 over the whole outline. M8 and M9 over the outline
 carry the chip grid. The top may route its own signals over the block only on
-M8 and M9, between the grid's straps, and routes none on M7 or below.
+M8 and M9, between the grid's straps, and routes none on M7 or below. On M8
+and M9 the LEF obstructs only the straps and their vias, each grown by the
+layer's minimum spacing, as Hand-off views describes.
 
 Pins
 ----
@@ -209,7 +211,10 @@ netlist are built only, never committed.
        DRC and LVS
    * - LEF
      - ``sru.lef``
-     - abstract with the pins, M1 to M7 obstructions and the supply pins
+     - abstract with the pins, the supply pins, obstructions over the whole
+       outline on M1 to M7 and over the grid straps on M8 and M9.
+       ``make check-abstract-grid`` compares the M8 and M9 shapes with the
+       routed layout
    * - Liberty
      - ``sru_ss.lib``, ``sru_ff.lib``
      - timing model in function mode at SS and FF, written one corner a
@@ -236,24 +241,39 @@ netlist are built only, never committed.
      - ``sru.spares``
      - every spare cell with its master and place
 
-The model writer times one kind of path too short: through a full adder's
-carry output into its own sum output. On the routed block this made the SS
-setup of ``lookup2_req_valid`` 5.9 ps optimistic (64.2 ps against 58.4 ps in
-the block, run r21). After each model is written, the build times every port
-of the block and of the model, and raises an input's setup or hold
-constraints by the difference wherever the model is more than 1 ps
-optimistic. The SS model carries one such arc, marked by a comment in the
-file. The SS model also carries a minimum ``clk`` period of 851.6 ps from the
-layout tool's own timer, although sign-off times the same layout at 847 ps
-with 24.8 ps of setup slack to spare. That timer gives the full adder's arcs
-longer delays than OpenROAD's: on the path into bit 31 of event counter 8,
-through six adders, it finds -4.6 ps where OpenROAD finds +41.8 ps. The top
-should take the block's internal timing from the sign-off report and not
-from that arc. Reset
-recovery through ``rst_n`` and ``reg_rst_n`` is checked in the block against
-a maximum delay that ignores clock latency, which the model cannot express,
-so the top takes the reset budget from Clocks and resets and not from the
-model.
+On M8 and M9 the block draws only the chip grid: straps 1.6 um wide (M8
+horizontal, M9 vertical), VDD and VSS in turn 6.25 um apart, and the vias
+where they cross and where M7 meets M8. The abstract obstructs each of these
+shapes grown on every side by the layer's minimum spacing in the technology
+LEF, 0.040 um, and leaves the rest of the two layers open, 4.57 um between
+neighbouring obstructions. The M9 straps and the M8 strap ends at the east
+and west edges are also VDD and VSS pins. The technology LEF sets
+``USEMINSPACING OBS OFF``, so the top's router spaces its wires from an
+obstruction by the obstruction's own width. Beside a strap this is the
+wide-metal rule, 1.0 um along a parallel run of 1.8 um or more, counted from
+the obstruction's edge. The cut
+layers are not obstructed. The top cannot place a V7 cut over the block,
+because M7 is obstructed there, and a V8 cut of the top lies inside its own
+M8 and M9, which stay clear of the grown straps, so it stands at least
+0.08 um from every V8 cut of the block, against the 0.057 um cut spacing.
+
+The model writer times the internal ``CON`` to ``SN`` arc of the library's
+two-output cells, the full adder ``FAx1`` and the half adder ``HAxp5``, too
+short: by up to 55.7 ps on one cell (``tools/model_probe``). Release 1.0
+carried a raised input arc and a minimum ``clk`` period of 851.6 ps for that
+reason. Synthesis now bars ``FAx1``, and ``HAxp5`` was already barred, so
+the netlist holds no cell with two outputs. After each model is written,
+the build still times every port of the block and of the model, and raises
+an input's setup or hold constraints by the difference wherever the model
+is more than 1 ps optimistic, marking each such arc by a comment in the
+file. On the release layout it raises none. The minimum ``clk`` period that
+each model carries is at most 847 ps, and the model check fails where it is
+not.
+
+Reset recovery through ``rst_n`` and ``reg_rst_n`` is checked in the block
+against a maximum delay that ignores clock latency, which the model cannot
+express, so the top takes the reset budget from Clocks and resets and not
+from the model.
 
 Power
 -----

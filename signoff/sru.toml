@@ -515,3 +515,17 @@ build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ff.
 command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
 says = "FAIL timing_model: FF"
 needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
+
+[[fault]]
+name = "abstract_strap_dropped"
+build = "python3 tests/cases/abstract_strap_dropped.py $handoff_build/handoff/sru.lef $handoff_build/handoff/sru.lef"
+command = "make --no-print-directory check-abstract-grid BUILD=$handoff_build"
+says = "FAIL abstract_grid: M8"
+needs = ["$handoff_build/final.def", "$handoff_build/handoff/sru.lef"]
+
+[[fault]]
+name = "model_minimum_period_raised"
+build = "python3 tests/cases/model_period_raised.py $handoff_build/handoff/sru_ff.lib $handoff_build/handoff/sru_ff.lib"
+command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
+says = "clk minimum_period 900.0 ps above its 847.0 ps period"
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
