@@ -155,7 +155,16 @@ foreach chain [lsort -integer -index 0 $chains] {
   }
   set insts [concat [lreplace $insts $last_index $last_index] [list [lindex $insts $last_index]]]
 
-  set previous [port_net $block "scan_in\[$port\]"]
+  # Each scan_in gets its own buffer at the pin, as the other inputs get
+  # theirs at placement, which ran before the chains existed.
+  regsub {^SDFHx1} [[[lindex $insts 0] getMaster] getName] BUFx2 buffer_name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] "scan_in_buffer_$port"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$port\]"]
+  set previous [odb::dbNet_create $block "scan_in_net_$port"]
+  [$buffer findITerm Y] connect $previous
+
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
     set previous [output_net $block [$inst findITerm QN]]
