@@ -819,6 +819,7 @@ module sru_tb;
   int worst_latency = 0;
   bit measure_latency = 1'b0;
   longint release_edges = 0;
+  longint copy_edges = 0;
   bit in_reset = 1'b0;
   bit ready_risen = 1'b0;
   bit judged = 1'b0;
@@ -1133,6 +1134,13 @@ module sru_tb;
 
   force_t due_eviction;
 
+  // registered copy of rst_n for the init count
+  // It samples rst_n at the same edge as the first synchronizer stage, so a simulator that takes
+  // a release on a clk edge as before or after that edge does so for both.
+  logic rst_n_copy = 1'b0;
+
+  always @(posedge clk) rst_n_copy <= rst_n;
+
   // main scoreboard, on every rising clk edge
   always @(posedge clk) begin
     cycle++;
@@ -1149,6 +1157,7 @@ module sru_tb;
       end
       in_reset = 1'b1;
       release_edges = 0;
+      copy_edges = 0;
       ready_risen = 1'b0;
       clear_holds();
     end else if (judged) begin
@@ -1162,9 +1171,13 @@ module sru_tb;
         fail($sformatf("a request port accepted a transfer %0d edges after rst_n rose, before init could end", release_edges));
       end
 
-      // the scoreboard samples before the edge takes effect, so ready can first show at the edge after the last init edge
-      if (release_edges <= SYNC_EDGES + INIT_CYCLES && any_request_ready()) begin
-        fail($sformatf("a request ready is high %0d edges after rst_n rose, before init could end", release_edges));
+      // Count 1 is the second synchronizer edge, and init then takes INIT_CYCLES edges. The
+      // scoreboard samples before the edge takes effect, so a ready can first show at count
+      // SYNC_EDGES + INIT_CYCLES.
+      if (rst_n_copy) copy_edges++;
+      if (copy_edges < SYNC_EDGES + INIT_CYCLES && any_request_ready()) begin
+        fail($sformatf("a request ready is high at edge %0d after the registered rst_n rose, before init could end",
+                       copy_edges));
       end
 
       // responses first, so that a replay may leave with its probe response
