@@ -21,6 +21,7 @@ all: final
 include tools/tools.mk
 include tools/equiv.mk
 include tools/mutant_proofs.mk
+include tests/formal/formal.mk
 
 # layout runs repeat exactly only at a fixed thread count
 export NUM_CORES ?= 8
@@ -192,6 +193,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/place.v
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
 
 # hand-off views from the final database
@@ -205,11 +207,14 @@ include views/handoff.mk
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
 CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
-CI_STEPS = ci-function ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
+CI_STEPS = ci-function ci-formal ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 .PHONY: $(CI_STEPS)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+ci-formal:
+	$(MAKE) --no-print-directory formal
 
 ci-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
@@ -247,7 +252,7 @@ ci:
 	    if $(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb $$1 > $(CI_OUT)/$$1.log 2>&1; \
 	    then echo passed > $(CI_OUT)/$$1.status; else echo failed > $(CI_OUT)/$$1.status; fi; \
 	}; \
-	step ci-function & step ci-xcheck & \
+	step ci-function & step ci-formal & step ci-xcheck & \
 	if $(MAKE) --no-print-directory place > $(CI_OUT)/place.log 2>&1; then \
 	    for name in $(CI_PLACED_STEPS); do step $$name & done; \
 	else \
