@@ -83,8 +83,8 @@ Clocks and resets
        ``reg_clk`` running.
 
 The insertion delay from the ``clk`` pin, with the late derate of the
-constraints, was measured on the routed layout of run r21 by
-``checks/insertion_delay.sh``. The macro clock pins are clocked about 40 ps
+constraints, was measured on the routed layout of run r23 by
+``checks/insertion_delay.sh``. The macro clock pins are clocked about 45 ps
 ahead of the flops on purpose, so that the macros' 50 ps input hold time is
 met by the clock (block specification, Clocking).
 
@@ -99,28 +99,28 @@ met by the clock (block specification, Clocking).
      - Spread
    * - SS
      - 17,598 flops
-     - 362.3 ps
-     - 329.0 ps
-     - 304.1 ps
-     - 58.2 ps
+     - 351.1 ps
+     - 330.6 ps
+     - 304.2 ps
+     - 46.9 ps
    * - SS
      - 40 macros
-     - 305.1 ps
-     - 287.0 ps
-     - 268.6 ps
-     - 36.5 ps
+     - 298.8 ps
+     - 284.0 ps
+     - 267.6 ps
+     - 31.2 ps
    * - FF
      - 17,598 flops
-     - 251.7 ps
-     - 221.7 ps
-     - 197.2 ps
-     - 54.5 ps
+     - 241.9 ps
+     - 222.2 ps
+     - 196.4 ps
+     - 45.5 ps
    * - FF
      - 40 macros
-     - 211.3 ps
-     - 193.6 ps
-     - 175.3 ps
-     - 36.0 ps
+     - 204.2 ps
+     - 190.8 ps
+     - 176.1 ps
+     - 28.2 ps
 
 The top balances the ``clk`` pin of each unit so that the mean arrival at
 the block's registers (329.2 ps at SS and 220.3 ps at FF, late) matches the
@@ -285,9 +285,9 @@ the M9 feed points, which assume each rail's bumps on a 50 um pitch under
 block requires the block's drop to be computed again.
 
 On the testbench's workload at the typical corner, sign-off measured
-277.3 mW (run r21): 233.7 mW for the 40 macros at the assumed 2.5 mW each
-with their Liberty power, 14.1 mW in the clock tree and 5.4 mW of leakage.
-The worst static drop was 2.18% (15.3 mV), with the M9 feed points held at
+278.0 mW (run r23): 233.7 mW for the 40 macros at the assumed 2.5 mW each
+with their Liberty power, 14.1 mW in the clock tree and 5.5 mW of leakage.
+The worst static drop was 1.96% (13.7 mV), with the M9 feed points held at
 the full supply. The block takes 3% of the supply for its own static drop on
 each rail. Any drop in the top's grid and bumps ahead of those points adds
 to it, so the top must keep its own share within the chip's budget less this

@@ -233,6 +233,17 @@ A record of each run that decided something follows the table.
      - 0
      - 15,869 (62.9% with macros)
      - `r22-release.rst`_
+   * - r23
+     - release 1.1 from an empty build folder: no full adders, every port
+       buffered, abstract open on M8 and M9; whole sign-off with --release,
+       SIGNOFF PASS
+     - +17.5 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 3
+     - 0
+     - 15,876 (62.9% with macros)
+     - `r23-release.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -244,3 +255,4 @@ A record of each run that decided something follows the table.
 .. _r20-gate-copies.rst: r20-gate-copies.rst
 .. _r21-closure.rst: r21-closure.rst
 .. _r22-release.rst: r22-release.rst
+.. _r23-release.rst: r23-release.rst

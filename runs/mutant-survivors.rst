@@ -191,3 +191,59 @@ build/tests/so-function -j 4`` took 28 minutes:
 
 Mutant 0 is caught by ``test=stalls,seed=12``. Mutants 28, 100 and 103 are
 still survivors. Gatesim was not run.
+
+Unit proofs
+-----------
+
+For release 1.1 each of the three survivors was first tried against the
+bench, then proved on the unit that holds it. The bench attempts were the
+resets runs with seeds 7, 8, 21 and 22, the victims run (seed 3) and the
+same-page run (seed 2) on the patched RTL of mutants 28 and 100, then the
+same runs with randomized register start values, and a run of mutant 100
+from the simulator's random two-state start. All passed on the mutants. The
+random start was inconclusive, because the RTL as written also fails 30
+assertions before the first reset from such a start.
+
+Reading the RTL shows why no test can catch them. Mutant 28 acts only when
+the stage 2 clock of bank 3 ticks without a grant, which with ``scan_en``
+at 0 happens only at edges in reset, and what it clears is reloaded before
+it is used. Mutant 100 loads a probe shadow after a reset, and every probe
+answer takes the shadows loaded in the two edges after its own grant. Mutant
+103 zeroes every row exactly once, in another order.
+
+The proofs are k-induction runs in SymbiYosys, described with their premises
+in ``tests/formal/README.rst``. ``make formal`` runs them (CI step
+``ci-formal``, and ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Target
+     - Claim
+     - Result
+   * - 28
+     - ``formal-bank-fresh``
+     - reverse-map bank 3 with and without the mutant drives the same
+       outputs and macro pins in every step
+     - PASS, about 2 min
+   * - 100
+     - ``formal-probe-shadow``
+     - the mutant's cone in the reverse-map crossbar drives the same bits
+       in every step
+     - PASS, 30 s
+   * - 103
+     - ``formal-init-order``
+     - both init units visit every row exactly once before ``init_done``,
+       and every output but ``init_row`` is the same in every step
+     - PASS, 3 s
+
+Each was seen to fail on a bad input (the table in the proofs' README).
+They rest on premises that are read from the RTL and not proved: both
+designs start in the same state, ``scan_en`` is held at 0, the bank's
+``tail_free`` rule holds (checked in every bench run), the macro model
+ignores the address without the chip enable and the data without a write,
+and ``init_row`` has no reader outside init. Sign-off's mutant check cannot
+read these proofs, so it still prints 28, 100 and 103 as survivors: 29 of 30
+caught overall and 18 of 20 in control logic. The whole-block equivalence
+jobs of the three are no longer run by default.
