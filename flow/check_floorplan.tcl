@@ -189,7 +189,8 @@ proc chain_length {block port} {
           incr length
           break
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        # repair may put a CKINVDC inverter on a flop's QN ahead of the next SI
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend pending [$output getNet]
