@@ -207,6 +207,19 @@ synchronizer, fed by its first stage:
 The picture is the final layout of r23 (standard cells in red, free rows
 in green, macros pale).
 
+CI
+--
+
+CI on a fresh clone of commit 1fede1d with an empty HOME took 27 minutes
+and passed 9 of 10 steps. The floorplan check failed on chain 7 of the
+placed design (``FAIL chain 7 from scan_in[7] to scan_out[7]: -1 flops``),
+whose path runs from a flop's ``QN`` through a ``CKINVDCx20`` that repair
+placed, a cell that the chain tracer did not follow. Sign-off, the scan
+shift simulation and CI's own scan step had passed on the same chains. The
+tracer now follows ``CKINV`` cells too (commit 05d7386), and the check
+rerun alone on the same placed DEF ended with 0 failed. A whole CI run at
+that commit was not made before this record.
+
 Not checked or left open
 ------------------------
 
