@@ -558,20 +558,39 @@ result registers between the bank and the east ports, so the layout copies
 a gate for each further tap that holds at least four of its registers, and
 moves each gate among the registers that it keeps. A gate that keeps a few
 far registers otherwise gets a tree across both groups that is two levels
-deeper than a local one. After the tree is built, each macro clock pin
-gets a buffer on the nearest register tap, and register leaves that arrive
-early get delay buffers until they lie within 12 ps of the arrival that 97%
-of the register leaves reach. The macro pins are held off the tree while it
-is built, because the tree builder would otherwise give them a tree of their
-own that runs far ahead of the flops.
+deeper than a local one. After the tree is built, each macro clock gate
+hangs on the nearest register tap, and register leaves that arrive early get
+delay buffers until they lie within 12 ps of the arrival that 97% of the
+register leaves reach. The macro gates are held off the tree while it is
+built, because the tree builder would otherwise give the macros a tree of
+their own that runs far ahead of the flops.
 
-Macro clock pins are aimed 50 ps ahead of that arrival, and get delay
+Every macro has a clock gate of its own in ``sru_sram``, enabled by exactly
+that macro's chip enable, so a macro is clocked only in the cycles in which
+it reads or writes. The gate is placed at the macro clock pin and drives it
+directly. It is upsized in the layout to ``ICGx8DC_ASAP7_75t_L``, because
+the ``ICGx1`` of the wrapper would give about a 200 ps transition into the
+25 fF pin against the 60 ps limit on clock pins. Delay buffers for a macro go
+ahead of its gate, which moves the gate's clock edge later and leaves its
+enable more time.
+
+Macro clock pins are aimed 50 ps ahead of the register arrival, and get delay
 buffers only when they arrive earlier still. Every macro input must hold for
 50 ps after the macro clock, so with the macros level with the registers the
 write data out of each bank's write buffer needed several hold buffers on
 each of the 5,520 macro inputs. An early macro clock meets that hold
 requirement with the clock itself, and the read path out of the macro gains
-the same 50 ps.
+the same 50 ps. The gate's enable is timed like any register path, with the
+core clock's uncertainty and derates and no exception.
+
+An input may change at the mean clock arrival (its minimum input delay is 0
+there), so a register that takes it at or after the mean must get its whole
+hold time from data delay. Register leaves in which at least 80% of the
+registers take data from a ``lookup``, ``replay``, ``fill``, ``probe`` or
+``evict`` input are therefore aimed 20 ps ahead of the register arrival
+rather than at it. These are mostly the request queues of the ports, whose
+clock gates serve nothing else. The aim keeps every port register within the
+sign-off bar on the clock arrival of registers on port paths.
 
 The farthest sinks lie near the north corners of the strips, about 180 um
 across and 316 um up from the pin, so the longest source-to-sink path is
@@ -582,9 +601,32 @@ derate of the constraints, as worst, mean and spread.
 
 ``reg_clk`` enters beside ``clk`` and has its own small tree for the register
 block. Clock gates (``sru_clock_gate`` around ``ICGx1_ASAP7_75t_L``) gate
-each queue, bank pipeline register group and counter group. Their test
-enable is ``scan_en``, and the domain reset is ORed into the enable, so a
-gated group is clocked during reset.
+each queue, bank pipeline register group, counter group and macro. Their
+test enable is ``scan_en``. For register groups the domain reset is ORed into
+the enable, so a gated group is clocked during reset.
+
+A macro gate has no reset term, since the macro holds nothing that a reset
+clears. Its behaviour follows the chip enable in each phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - macro clock
+     - reason
+   * - reset of ``clk``
+     - running
+     - init restarts with reset and enables every macro at row 0
+   * - init
+     - running for all 256 rows
+     - every row of every macro is written with zeros
+   * - operation
+     - only in cycles with the chip enable
+     - the gate takes the chip enable itself
+   * - scan shift
+     - running, chip enable low
+     - ``scan_en`` opens every gate, as for register groups, and holds the
+       chip enable low, so the macro neither reads nor writes
 
 Power grid
 ----------

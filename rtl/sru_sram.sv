@@ -35,13 +35,25 @@ module sru_sram #(
     assign read_data = macro_read_data[read_select];
   end
 
+  // Each macro is clocked only in the cycles that enable it. The gate has
+  // no reset term, since the macro holds nothing that a reset clears.
   for (genvar k = 0; k < STACK; k++) begin : gen_macro
+    logic macro_clk;
+
+    sru_clock_gate u_gate (
+      .clk(clk),
+      .enable(macro_enable[k]),
+      .rst(1'b0),
+      .scan_en(scan_en),
+      .gated_clk(macro_clk)
+    );
+
     fakeram_256x128 u_macro (
       .rd_out(macro_read_data[k]),
       .addr_in(row[7:0]),
       .we_in(write),
       .wd_in(write_data),
-      .clk(clk),
+      .clk(macro_clk),
       .ce_in(macro_enable[k])
     );
   end

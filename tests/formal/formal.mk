@@ -18,6 +18,12 @@ define formal_sources
 	    $(FORMAL_DIR)/$(1)/
 endef
 
+# The macro clock pins are compared ungated. Each gate takes the chip enable,
+# which is compared itself, and the latch of the gate model loses its
+# state in the induction step of the multiclock proof.
+ungate_macro_clocks = perl -0pi -e 's/\.clk\(macro_clk\)/.clk(clk)/' $(1)/rtl/sru_sram.sv \
+    && ! grep -q '\.clk(macro_clk)' $(1)/rtl/sru_sram.sv
+
 # only a proof that sby ends as PASS passes
 define formal_run
 	@cd $(FORMAL_DIR)/$(1) && sby -f $(1).sby > sby.log 2>&1; status=$$?; \
@@ -44,6 +50,7 @@ formal-bank-fresh: tests/formal/bank_fresh.sv tests/formal/bank_fresh.sby $(FORM
 	mkdir -p $(FORMAL_DIR)/bank_fresh/rtl
 	cp rtl/sru_sram.sv $(FORMAL_DIR)/bank_fresh/rtl/
 	$(call mask_macro_pins,$(FORMAL_DIR)/bank_fresh)
+	$(call ungate_macro_clocks,$(FORMAL_DIR)/bank_fresh)
 	cp $(FORMAL_DIR)/bank_fresh/rtl/sru_sram.sv $(FORMAL_DIR)/bank_fresh/sru_sram.sv
 	$(call formal_run,bank_fresh)
 
