@@ -11,7 +11,7 @@ CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 export CHECKS_OUT
 
 CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix check-outline-placed \
-    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order
+    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order check-macro-duty
 
 .PHONY: checks $(CHECKS)
 
@@ -48,6 +48,10 @@ check-insertion-ff:
 # scan shift through every chain of the final netlist
 check-scan-shift:
 	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS)
+
+# enable and clock duty of every macro on the power workload
+check-macro-duty:
+	python3 checks/macro_duty.py
 
 # each check on a bad input made from the block's own outputs
 .PHONY: checks-bad-inputs

@@ -458,6 +458,11 @@ command = "make check-xcheck-rtl"
 says = "unknown control output values"
 
 [[fault]]
+patch = "tests/cases/macro_gate_open.patch"
+command = "make check-macro-duty"
+says = "macros clocked in cycles without their chip enable"
+
+[[fault]]
 name = "equiv_crossed_enables"
 build = "tests/faults/damage.sh crossed_enables build/sru/eco.v"
 command = "make -o build/sru/place.odb -o build/sru/eco.odb ci-equiv"
