@@ -22,6 +22,11 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 # delay.
 export SRU_CTS_ARGS = -max_skew 40 -no_tree_balance
 
+# Hold repair pads ends that already meet the hold margin unless told to
+# keep nothing in hand beyond it. In r23 that padding was 2,225 of the
+# 3,895 hold buffers added at global route.
+export SRU_REPAIR_TIMING_ARGS = -hold_missed_only
+
 # The flow takes the synthesized netlist as it stands. Its own synthesis
 # results are marked as up to date, since it would otherwise redo every
 # stage on each call.
