@@ -142,24 +142,40 @@ proc add_buffer {name master x y input} {
   return $net
 }
 
-# sinks on clk, with the macro clock pins set aside
+# sinks on clk, with the macro clock gates set aside
+# Every macro clock pin must sit behind a gate of its own. The gate is
+# taken off clk, upsized to drive the 25 fF pin, and placed at the pin. The
+# post-tree hook hangs it on the nearest register tap.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set macro_pins {}
+set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set macro_gates {}
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 948 "Macro [$inst getName] has no clock gate on its clk pin."
+  }
+  set gate [$driver getInst]
+  if {[llength [$net getITerms]] != 2 || [[$gate findITerm CLK] getNet] ne $clock_net} {
+    utl::error FLW 949 "Clock gate [$gate getName] of macro [$inst getName] is not alone between clk and the macro."
+  }
+  $gate swapMaster $macro_gate_master
+  lassign [$pin getAvgXY] found x y
+  $gate setLocation $x $y
+  [$gate findITerm CLK] disconnect
+  lappend macro_gates $gate
+}
+set ::env(SRU_MACRO_GATES) [lmap gate $macro_gates {$gate getName}]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] isBlock]} {
-    lappend macro_pins $iterm
-  } elseif {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
     lappend sinks $iterm
   }
 }
-foreach iterm $macro_pins {
-  $iterm disconnect
-}
-set ::env(SRU_MACRO_CLOCK_PINS) [lmap iterm $macro_pins {[$iterm getInst] getName}]
 
 # clock gate copies by region
 # The registers behind one gate can lie up to 200 um apart, for example a
@@ -335,7 +351,7 @@ set_dont_touch [get_nets [lmap net [concat [list $clock_net] $trunk_nets] {$net 
 # A gated net that is not listed gets no tree.
 set gated {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
       lappend gated [$net getName]
@@ -358,4 +374,4 @@ set ::env(CTS_ARGS) [concat \
   [list -clk_nets [concat $loaded [list [$register_clock getName]] $gated]] \
   [list -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] \
   $::env(SRU_CTS_ARGS)]
-utl::info FLW 942 "Trunk and ribs: [llength $tree_cells] buffers, [llength $loaded] tap nets, [llength $gated] gated nets, [llength $macro_pins] macro clock pins held back."
+utl::info FLW 942 "Trunk and ribs: [llength $tree_cells] buffers, [llength $loaded] tap nets, [llength $gated] gated nets, [llength $macro_gates] macro clock gates held back."

@@ -67,7 +67,7 @@ global_route -start_incremental
 # Cells outside the repaired paths stay where they are while the new and
 # resized ones are legalized.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations {*}$::env(SRU_REPAIR_TIMING_ARGS)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

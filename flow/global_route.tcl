@@ -6,3 +6,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # by a few tracks at the channel mouths with that, while the router
 # closes with less held back.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The timing repair that follows global routing takes the router's own
+# repair arguments too, as the repair after the tree does.
+if {[info commands ::flow_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::flow_repair_timing_helper {*}$args {*}$::env(SRU_REPAIR_TIMING_ARGS)
+  }
+}

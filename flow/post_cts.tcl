@@ -3,22 +3,21 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# macro clock pins onto the register tree
-# The tree was built without the SRAM clock pins, since the tree builder
-# would give them a macro tree of their own that runs far ahead of the flops.
-# Each pin gets a buffer of its own on the nearest register tap, and the leaf
-# balance below brings it level with the registers.
+# macro clock gates onto the register tree
+# The tree was built without the SRAM clock gates, since the tree builder
+# would give the macros a tree of their own that runs far ahead of the
+# flops. Each gate hangs on the nearest register tap, and the leaf balance
+# below brings its macro pin level with the registers.
 set taps {}
 foreach net [$block getNets] {
   if {[string match clock_tap_*_net [$net getName]] && ![string match clock_tap_gates_* [$net getName]]} {
     lappend taps [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
   }
 }
-set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set index 0
-foreach name $::env(SRU_MACRO_CLOCK_PINS) {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
+foreach name $::env(SRU_MACRO_GATES) {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
   set best ""
   set best_distance 0
   foreach tap $taps {
@@ -29,17 +28,13 @@ foreach name $::env(SRU_MACRO_CLOCK_PINS) {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $macro_buffer "clock_macro_$index"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block "clock_macro_${index}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect $best
+  set leaf [[$gate findITerm GCLK] getNet]
+  $leaf setSigType CLOCK
+  $leaf rename "clock_macro_${index}_net"
   incr index
 }
-utl::info FLW 945 "$index macro clock pins joined the register taps."
+utl::info FLW 945 "$index macro clock gates joined the register taps."
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] leaf_balance.tcl]
@@ -62,7 +57,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}$::env(SRU_REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
