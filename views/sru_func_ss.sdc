@@ -30,40 +30,40 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: west edge, load-store unit
-# clk reaches the register nearest its mean clock arrival (gen_lookup[0].u_lookup_port.queue_request[43]$_DFFE_PP_/CLK)
-# at 283.864 ps early and 331.110 ps late at the SS corner.
+# clk reaches the register nearest its mean clock arrival (u_rm_xbar.probe_lead_vpn[9]$_DFFE_PP_/CLK)
+# at 281.700 ps early and 327.918 ps late at the SS corner.
 set west_inputs [get_ports -filter "direction == input" {lookup* replay*}]
 set west_outputs [get_ports -filter "direction == output" {lookup* replay*}]
-set_input_delay -clock clk -max 671.110 $west_inputs
-set_input_delay -clock clk -min 283.864 $west_inputs
-set_output_delay -clock clk -max 8.890 $west_outputs
-set_output_delay -clock clk -min -283.864 $west_outputs
+set_input_delay -clock clk -max 667.918 $west_inputs
+set_input_delay -clock clk -min 281.700 $west_inputs
+set_output_delay -clock clk -max 12.082 $west_outputs
+set_output_delay -clock clk -min -281.700 $west_outputs
 
 # clk: east edge, L2 controller
 set east_inputs [get_ports -filter "direction == input" {fill* probe* evict*}]
 set east_outputs [get_ports -filter "direction == output" {fill* probe* evict*}]
-set_input_delay -clock clk -max 751.110 $east_inputs
-set_input_delay -clock clk -min 283.864 $east_inputs
-set_output_delay -clock clk -max 88.890 $east_outputs
-set_output_delay -clock clk -min -283.864 $east_outputs
+set_input_delay -clock clk -max 747.918 $east_inputs
+set_input_delay -clock clk -min 281.700 $east_inputs
+set_output_delay -clock clk -max 92.082 $east_outputs
+set_output_delay -clock clk -min -281.700 $east_outputs
 
 # clk: scan chains 0 to 10
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 754.610 $core_scan_inputs
-set_input_delay -clock clk -min 283.864 $core_scan_inputs
-set_output_delay -clock clk -max 92.390 $core_scan_outputs
-set_output_delay -clock clk -min -283.864 $core_scan_outputs
+set_input_delay -clock clk -max 751.418 $core_scan_inputs
+set_input_delay -clock clk -min 281.700 $core_scan_inputs
+set_output_delay -clock clk -max 95.582 $core_scan_outputs
+set_output_delay -clock clk -min -281.700 $core_scan_outputs
 
 # reg_clk: register port and scan chain 11
-# reg_clk reaches the register nearest its mean clock arrival (u_regs.transfer_word[9]$_SDFF_PP0_/CLK)
-# at 64.556 ps early and 77.043 ps late at the SS corner.
+# reg_clk reaches the register nearest its mean clock arrival (u_regs.transfer_write$_SDFF_PP0_/CLK)
+# at 66.978 ps early and 79.707 ps late at the SS corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5077.043 $register_inputs
-set_input_delay -clock reg_clk -min 64.556 $register_inputs
-set_output_delay -clock reg_clk -max 4922.957 $register_outputs
-set_output_delay -clock reg_clk -min -64.556 $register_outputs
+set_input_delay -clock reg_clk -max 5079.707 $register_inputs
+set_input_delay -clock reg_clk -min 66.978 $register_inputs
+set_output_delay -clock reg_clk -max 4920.293 $register_outputs
+set_output_delay -clock reg_clk -min -66.978 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,
