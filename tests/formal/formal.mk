@@ -54,5 +54,19 @@ formal-bank-fresh: tests/formal/bank_fresh.sv tests/formal/bank_fresh.sby $(FORM
 	cp $(FORMAL_DIR)/bank_fresh/rtl/sru_sram.sv $(FORMAL_DIR)/bank_fresh/sru_sram.sv
 	$(call formal_run,bank_fresh)
 
+# mutant 110: the bank arbiter rotates, so a waiting port loses to each
+# other port at most once
+FORMAL_ARBITER_FAULT ?=
+
+.PHONY: formal-arbiter-fair
+formal-arbiter-fair: tests/formal/arbiter_fair.sv tests/formal/arbiter_fair.sby $(FORMAL_ARBITER_FAULT)
+	rm -rf $(FORMAL_DIR)/arbiter_fair
+	mkdir -p $(FORMAL_DIR)/arbiter_fair/rtl
+	cp rtl/*.sv $(FORMAL_DIR)/arbiter_fair/rtl/
+	$(foreach patch,$(FORMAL_ARBITER_FAULT),patch -s -d $(FORMAL_DIR)/arbiter_fair -p1 < $(patch) &&) true
+	cp $(FORMAL_DIR)/arbiter_fair/rtl/*.sv tb/models/asap7_cells.sv tb/models/fakeram_256x128.sv \
+	    tests/formal/arbiter_fair.sv tests/formal/arbiter_fair.sby $(FORMAL_DIR)/arbiter_fair/
+	$(call formal_run,arbiter_fair)
+
 .PHONY: formal
-formal: formal-init-order formal-probe-shadow formal-bank-fresh
+formal: formal-init-order formal-probe-shadow formal-bank-fresh formal-arbiter-fair
