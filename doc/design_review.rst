@@ -8,7 +8,9 @@ budgets. Rows R1 to R11 are the faults found in the first version of
 to S6 come from a second review of the same kind, on translation changes,
 line counts, replays and port budgets. Their fixes are the remap flush, the
 count limit, the replay reservation and pairing rules and the port budget
-reference. Every fix is part of the specification (the block specification and the
+reference. Rows R12 to R15 come from a review of the change that gates the
+macro clocks and removes the hold padding, read against the requirements,
+the block specification, runs r21 and r23 and the libraries. Every fix is part of the specification (the block specification and the
 interface specification).
 
 Bench runs are the testbench tests of the same name, and the two Murphi
@@ -114,6 +116,54 @@ the runs and in the sign-off report, not here.
      - One broadcast request bus per port with a grant per bank, and one
        result bus per port, about 420 wires per spine.
      - global route of runs r5 to r16, without overflow
+   * - R12
+     - The wrapper's ``ICGx1`` in place of the macro clock buffer drives
+       the 25 fF macro clock pin with about 100 ps of delay and a 200 ps
+       transition at TT, over the 60 ps limit on clock pins, and moves the
+       macro pins behind the register leaves, which brings back the
+       macro-input hold buffers.
+     - high
+     - The layout upsizes each macro gate to ``ICGx8DC_ASAP7_75t_L`` at the
+       macro pin, hangs it on the nearest register tap and puts delay
+       buffers ahead of it, so that each macro pin stays about 50 ps ahead
+       of the register leaves. The clock tree script finds the macro pins
+       behind their gates and stops if one is not.
+     - sign-off clocks and slack, ``check-insertion-ss`` and
+       ``check-insertion-ff`` on all 40 macro pins, ``make hold-classes``
+       (runs r24 to r26)
+   * - R13
+     - The macro Liberty's clock-pin energy does not depend on the chip
+       enable, so a power target measures the model's placeholder rather
+       than the design, and the walker and init keep macros enabled.
+     - medium
+     - No power target. Every macro pin is behind a gate, and the enable
+       and clocked duty by class and the power split are recorded as
+       estimates.
+     - ``check-macro-duty`` on the power workload, sign-off power report
+       (run r26)
+   * - R14
+     - The port-input skew is a hold-view figure with the late derate and
+       the mean-arrival reference in it. Aiming the first registers at the
+       mean recovers at most about 20 ps, so the clock alone does not meet
+       hold.
+     - medium
+     - Register leaves that take input ports are aimed 20 ps ahead of the
+       register arrival, within the sign-off bar on port registers, and the
+       hold repair keeps nothing in hand beyond its margin. The result is
+       judged at the global route.
+     - ``make hold-classes`` before and after, setup on the input paths
+       (runs r23 and r25)
+   * - R15
+     - At the release bars nothing may be open. New mutants in the gate
+       enables cannot be answered by an extra bench or a unit proof, and the
+       record check fails on figures that moved by more than 2%.
+     - high
+     - Release only on SIGNOFF PASS, else the README keeps 1.1 as the
+       release. The gate takes the chip enable itself, so its mutants are
+       caught by the locked bench or proved by sign-off. The run table is
+       renewed before the release commit.
+     - ``signoff run --only mutants`` (mutants 8, 11 and 94 in the gate
+       enables caught), the release run r26
    * - S1
      - A remap entry outlives a change of its own page's translation, so a
        lookup redirects to a leader that no longer maps to the same page.

@@ -11,7 +11,11 @@ against the real track capacity of global routing.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit f028b1b. Its last change, which a
+The RTL is frozen as it stands at commit a01ce22, which gives every macro a
+clock gate of its own. The freeze moved there from f028b1b because the macro
+clocks had no gates, which the requirements ask for throughout, and the
+power report of run r23 charged each macro clock pin about 3.2 mW in every
+cycle, enabled or not (runs r24 and r25). The change before that, which a
 failing test called for, lets a walker that has waited 64 cycles go ahead of
 installs. The freeze fixes the outline: a die of 364.932 x 316.440 um
 (115,479 um2) at aspect 1.153, with 61.8% utilization after placement and
@@ -244,6 +248,26 @@ A record of each run that decided something follows the table.
      - 0
      - 15,876 (62.9% with macros)
      - `r23-release.rst`_
+   * - r24
+     - macro clock gates: gates upsized at the macro pins and hung on the
+       register taps; final
+     - +7.4 (flow SPEF)
+     - 0
+     - +8.2 (flow SPEF, FF)
+     - 2
+     - 0
+     - 15,856 (63.1% with macros)
+     - `r24-r25-macro-gates-and-hold.rst`_
+   * - r25
+     - r24 with repair that keeps nothing beyond the hold margin and port
+       register leaves aimed 20 ps early; final, sign-off timing
+     - +21.9 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,368 (62.6% with macros)
+     - `r24-r25-macro-gates-and-hold.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -256,3 +280,4 @@ A record of each run that decided something follows the table.
 .. _r21-closure.rst: r21-closure.rst
 .. _r22-release.rst: r22-release.rst
 .. _r23-release.rst: r23-release.rst
+.. _r24-r25-macro-gates-and-hold.rst: r24-r25-macro-gates-and-hold.rst

@@ -247,3 +247,39 @@ and ``init_row`` has no reader outside init. Sign-off's mutant check cannot
 read these proofs, so it still prints 28, 100 and 103 as survivors: 29 of 30
 caught overall and 18 of 20 in control logic. The whole-block equivalence
 jobs of the three are no longer run by default.
+
+Draw on the gated RTL
+---------------------
+
+The macro clock gates of release 1.2 added expressions to ``sru_sram``, and
+the draw, which follows each expression's text, renumbered the mutants after
+them. ``signoff run signoff/sru.toml --only mutants,coverage`` on commit
+a01ce22 took 13 minutes:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 555 s
+   PASS  mutants      2 of 2 items passed, 780 s
+   survivor 28 (all): rtl/sru_rm_bank.sv:222: ... source[1] stuck at 0 ...
+   survivor 99 (control): rtl/sru_rm_xbar.sv:273: ... in the logic of u_rm_xbar.probe_sent
+   survivor 102 (control): rtl/sru_init.sv:36: bit 4 of the value after 'if (rst) begin' inverted ...
+   survivor 110 (control): rtl/sru_rm_xbar.sv:94: ... rst inverted as the condition of 'if (rst) begin',
+       in the logic of u_rm_xbar.gen_arbiter[12].priority_port
+
+That is 29 of 30 caught overall and 17 of 20 in control logic, with mutant
+101 (``s2_valid`` of bank 2 stuck at 1 where it loads the result flag)
+proved equivalent by sign-off. The three mutants drawn in the new gate
+enables were all caught by the bench: 8 (a remap macro's gate enable stuck
+at 0, run ``sweeps``), 11 and 94 (the ``scan_en`` term of a way's chip
+enable inverted or stuck at 1, run ``backpressure``).
+
+Mutants 99 and 102 are the changes that the first draw numbered 100 and
+103, and their unit proofs above still apply. Mutant 110 is new: it holds
+the priority pointer of reverse-map bank 12 at port 0 outside reset, so the
+bank grants by fixed priority. The interface leaves grant order free, and a
+port would have to keep requesting bank 12 until another starved for a run
+to see it. Its answer is the unit proof ``formal-arbiter-fair``
+(``tests/formal/README.rst``, Mutant 110), which proves for every port of
+bank 12 that a waiting port loses to each other port at most once, and
+which fails on ``tests/cases/mutant_110.patch``. Sign-off cannot read it, so
+its mutant check still lists 28, 99, 102 and 110.

@@ -217,8 +217,9 @@ whose path runs from a flop's ``QN`` through a ``CKINVDCx20`` that repair
 placed, a cell that the chain tracer did not follow. Sign-off, the scan
 shift simulation and CI's own scan step had passed on the same chains. The
 tracer now follows ``CKINV`` cells too (commit 05d7386), and the check
-rerun alone on the same placed DEF ended with 0 failed. A whole CI run at
-that commit was not made before this record.
+rerun alone on the same placed DEF ended with 0 failed. A whole CI run on
+a fresh clone of commit bcf0c77, which holds that fix and the record, with
+an empty HOME then passed 10 of 10 steps in 30 minutes.
 
 Not checked or left open
 ------------------------
