@@ -83,10 +83,12 @@ Clocks and resets
        ``reg_clk`` running.
 
 The insertion delay from the ``clk`` pin, with the late derate of the
-constraints, was measured on the routed layout of run r23 by
-``checks/insertion_delay.sh``. The macro clock pins are clocked about 45 ps
-ahead of the flops on purpose, so that the macros' 50 ps input hold time is
-met by the clock (block specification, Clocking).
+constraints, was measured on the routed layout of run r26 by
+``checks/insertion_delay.sh``. The macro clock pins, each behind its own
+clock gate, are clocked about 42 ps ahead of the flops at SS on purpose, so
+that the macros' 50 ps input hold time is met by the clock (block
+specification, Clocking). The flops' spread includes the register leaves
+that take input ports, which are aimed 20 ps ahead of the others.
 
 .. list-table::
    :header-rows: 1
@@ -99,31 +101,31 @@ met by the clock (block specification, Clocking).
      - Spread
    * - SS
      - 17,598 flops
-     - 351.1 ps
-     - 330.6 ps
-     - 304.2 ps
-     - 46.9 ps
+     - 363.1 ps
+     - 327.8 ps
+     - 293.5 ps
+     - 69.6 ps
    * - SS
      - 40 macros
-     - 298.8 ps
-     - 284.0 ps
-     - 267.6 ps
-     - 31.2 ps
+     - 303.4 ps
+     - 285.3 ps
+     - 265.8 ps
+     - 37.6 ps
    * - FF
      - 17,598 flops
-     - 241.9 ps
-     - 222.2 ps
-     - 196.4 ps
-     - 45.5 ps
+     - 253.1 ps
+     - 220.4 ps
+     - 195.9 ps
+     - 57.3 ps
    * - FF
      - 40 macros
-     - 204.2 ps
-     - 190.8 ps
-     - 176.1 ps
-     - 28.2 ps
+     - 212.5 ps
+     - 193.7 ps
+     - 175.1 ps
+     - 37.4 ps
 
 The top balances the ``clk`` pin of each unit so that the mean arrival at
-the block's registers (329.2 ps at SS and 220.3 ps at FF, late) matches the
+the block's registers (327.9 ps at SS and 221.1 ps at FF, late) matches the
 arrival at the port registers of the load-store unit and the L2. The Liberty
 models carry the same insertion delay on their ``clk`` pin.
 
@@ -185,8 +187,8 @@ have. The delivered SDCs (``views/sru_func_ss.sdc``, ``sru_func_ff.sdc``,
 ``sru_shift_ss.sdc`` and ``sru_shift_ff.sdc``) are generated from the routed
 block by ``views/delivered_sdc.tcl`` and carry the mean arrival as numbers:
 each names the register nearest the mean arrival and gives its early and late
-arrival at that corner (at SS 282.6 ps early and 329.2 ps late, at FF 193.4 ps
-and 220.3 ps for ``clk``). ``make check-delivered-sdc-ss`` and
+arrival at that corner (at SS 281.7 ps early and 327.9 ps late, at FF 190.2 ps
+and 221.1 ps for ``clk``, run r26). ``make check-delivered-sdc-ss`` and
 ``check-delivered-sdc-ff`` time the routed block with both SDCs and compare
 the worst setup and hold slack of every port, within 0.5 ps.
 
@@ -285,10 +287,15 @@ the M9 feed points, which assume each rail's bumps on a 50 um pitch under
 block requires the block's drop to be computed again.
 
 On the testbench's workload at the typical corner, sign-off measured
-278.0 mW (run r23): 233.7 mW for the 40 macros at the assumed 2.5 mW each
-with their Liberty power, 14.1 mW in the clock tree and 5.5 mW of leakage.
-The worst static drop was 1.96% (13.7 mV), with the M9 feed points held at
-the full supply. The block takes 3% of the supply for its own static drop on
+192.4 mW (run r26): 150.5 mW for the 40 macros, of which 100 mW is the
+assumed 2.5 mW each and 50.5 mW their Liberty power, 14.1 mW in the clock
+network and 5.4 mW of leakage. Each macro is clocked only in the cycles that
+enable it, about a quarter of the cycles for a reverse-map way and three
+quarters for a remap bank on this workload. The macro Liberty charges
+1.345 pJ on each clock edge whatever the chip enable, so its clock pin
+accounts for about 44 mW of the 50.5 mW, and an idle compiled SRAM would
+cost less than this model says. The worst static drop was 1.82% (12.8 mV),
+with the M9 feed points held at the full supply. The block takes 3% of the supply for its own static drop on
 each rail. Any drop in the top's grid and bumps ahead of those points adds
 to it, so the top must keep its own share within the chip's budget less this
 3%. Because the macro models carry no power of their own, both figures are
