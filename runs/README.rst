@@ -256,7 +256,7 @@ A record of each run that decided something follows the table.
      - +8.2 (flow SPEF, FF)
      - 2
      - 0
-     - 15,856 (63.1% with macros)
+     - 15,856 (flow; 63.1% with macros)
      - `r24-r25-macro-gates-and-hold.rst`_
    * - r25
      - r24 with repair that keeps nothing beyond the hold margin and port
@@ -266,8 +266,19 @@ A record of each run that decided something follows the table.
      - +3.1 (sign-off, FF)
      - 0
      - 0
-     - 15,368 (62.6% with macros)
+     - 15,595 (sign-off; 62.6% with macros)
      - `r24-r25-macro-gates-and-hold.rst`_
+   * - r26
+     - release 1.2 from an empty build folder in the checkout, r25's
+       layout; whole sign-off with --release and the testbench lock,
+       SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,595 (sign-off; 62.6% with macros)
+     - `r26-release.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -281,3 +292,4 @@ A record of each run that decided something follows the table.
 .. _r22-release.rst: r22-release.rst
 .. _r23-release.rst: r23-release.rst
 .. _r24-r25-macro-gates-and-hold.rst: r24-r25-macro-gates-and-hold.rst
+.. _r26-release.rst: r26-release.rst
