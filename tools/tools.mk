@@ -27,6 +27,10 @@ export SRU_CTS_ARGS = -max_skew 40 -no_tree_balance
 # 3,895 hold buffers added at global route.
 export SRU_REPAIR_TIMING_ARGS = -hold_missed_only
 
+# wire estimates at global route, from the extraction rules
+export SRU_ESTIMATE_TCL = $(abspath $(TOOLS_DIR)/estimate_rules.tcl)
+TOOLS_LAYOUT_FILES = $(TOOLS_DIR)/estimate_rules.tcl
+
 # The flow takes the synthesized netlist as it stands. Its own synthesis
 # results are marked as up to date, since it would otherwise redo every
 # stage on each call.
