@@ -54,12 +54,22 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # Each layout stage starts from the saved database of the stage before it,
 # and the flow is told to take that database as it stands.
-LAYOUT_INPUTS = $(FLOW_FILES) views/sru.pins $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+LAYOUT_INPUTS = $(FLOW_FILES) views/sru.pins $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(TOOLS_LAYOUT_FILES)
 
 define restore
 mkdir -p $(FLOW_RESULTS)
 cp $(BUILD)/$(1).odb $(FLOW_RESULTS)/$(2).odb
 cp $(BUILD)/$(1).sdc $(FLOW_RESULTS)/$(2).sdc
+endef
+
+# Routed parasitics come from sign-off's extractor and rules, so that the
+# ECO and the hand-off see the wires as sign-off does. The router's own
+# extraction read the wide trunk wires up to 7 ps faster (r26).
+ASAP7_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+define extract
+PLATFORM_DIR=$(ASAP7_PLATFORM) RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+    openroad -no_splash -exit flow/extract.tcl > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }
 endef
 
 define save
@@ -139,7 +149,9 @@ $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	rm -f $(FLOW_RESULTS)/5_4_eco.*
 	$(call restore,route,5_route)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call extract,$(BUILD)/route.def,$(FLOW_RESULTS)/5_4_eco_before.spef)
+	SRU_ROUTED_SPEF=$(abspath $(FLOW_RESULTS)/5_4_eco_before.spef) \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(call save,5_4_eco,eco)
 	$(FLOW_MAKE) 5_4_eco.odb.v
 	cp $(FLOW_RESULTS)/5_4_eco.odb.v $(BUILD)/eco.v
@@ -157,7 +169,7 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	$(call save,6_final,final)
 	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(BUILD)/final.spef
+	$(call extract,$(BUILD)/final.def,$(BUILD)/final.spef)
 	cp $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
 
 # testbench, run by the simulator as design.json lists it

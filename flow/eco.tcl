@@ -13,7 +13,10 @@ proc extract {spef} {
     read_spef -corner $corner $spef
   }
 }
-extract $results/5_4_eco_before.spef
+# routed parasitics as sign-off extracts them
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SRU_ROUTED_SPEF)
+}
 
 # The port budgets count from the register whose clock arrives nearest the
 # mean, which the constraints choose when they are read, so they are read
@@ -26,9 +29,10 @@ report_worst_slack -min
 report_tns
 
 # Nothing to mend leaves the database as the router wrote it.
-# Setup is repaired to a few picoseconds above zero, because sign-off's
-# extraction has read up to 7 ps apart from this one on the same wires.
-set setup_margin 5
+# The parasitics are sign-off's own, so setup is repaired to the slack
+# that release 1.2 signed off with less 5 ps, and 5 ps more, because routing
+# the repaired nets again cost the worst path 3.8 ps in r27.
+set setup_margin 22
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if {$setup_slack >= $setup_margin && $hold_slack >= $::env(HOLD_SLACK_MARGIN)} {
@@ -104,6 +108,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The router's own extraction after the edits, for the log only. It reads
+# the clock trunk faster than sign-off does, and the final parasitics come
+# from flow/extract.tcl.
 extract $results/5_4_eco.spef
 report_worst_slack -max
 report_worst_slack -min

@@ -15,3 +15,14 @@ if {[info commands ::flow_repair_timing_helper] eq ""} {
     ::flow_repair_timing_helper {*}$args {*}$::env(SRU_REPAIR_TIMING_ARGS)
   }
 }
+
+# The repair after global routing aims 25 ps above zero for setup. Its
+# estimates read the clock trunk faster than sign-off's extraction, and the
+# worst setup slack fell by 25 ps from this repair to the routed block in
+# r27.
+set ::env(SETUP_SLACK_MARGIN) 25
+
+# wire estimates for the repair that follows
+if {[info exists ::env(SRU_ESTIMATE_TCL)]} {
+  source $::env(SRU_ESTIMATE_TCL)
+}
