@@ -5,7 +5,7 @@ CHECK_PLACED_DEF ?= $(BUILD)/place.def
 CHECK_PLACED_SDC ?= $(BUILD)/place.sdc
 CHECK_FINAL_DEF ?= $(BUILD)/final.def
 CHECK_FINAL_SDC ?= $(BUILD)/final.sdc
-CHECK_FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_FINAL_SPEF ?= $(BUILD)/final.spef
 CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 export CHECKS_OUT
@@ -81,7 +81,8 @@ CHECK_FINAL_ODB ?= $(BUILD)/final.odb
 CHECK_VIEWS ?= $(BUILD)/handoff
 CHECK_VIEWS_SPEF ?= $(BUILD)/final.spef
 CHECK_DELIVERED_MODES ?= func shift
-CHECK_VIEWS_TARGETS = check-delivered-sdc-ss check-delivered-sdc-ff check-model-ss check-model-ff
+CHECK_VIEWS_TARGETS = check-delivered-sdc-ss check-delivered-sdc-ff check-model-ss check-model-ff \
+    check-model-shift-ss check-model-shift-ff
 
 .PHONY: $(CHECK_VIEWS_TARGETS) checks-views-bad-inputs
 
@@ -94,10 +95,16 @@ check-delivered-sdc-ff:
 	checks/delivered_sdc.sh FF $(CHECK_FINAL_DEF) $(CHECK_VIEWS_SPEF) $(CHECK_VIEWS) $(CHECK_DELIVERED_MODES)
 
 check-model-ss:
-	checks/timing_model.sh SS $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS)
+	checks/timing_model.sh SS $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS) func
 
 check-model-ff:
-	checks/timing_model.sh FF $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS)
+	checks/timing_model.sh FF $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS) func
+
+check-model-shift-ss:
+	checks/timing_model.sh SS $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS) shift
+
+check-model-shift-ff:
+	checks/timing_model.sh FF $(CHECK_FINAL_ODB) $(CHECK_VIEWS_SPEF) $(CHECK_FINAL_SDC) $(CHECK_VIEWS) shift
 
 checks-views-bad-inputs:
 	tests/cases/views_bad_inputs.sh $(BUILD)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: checks/timing_model.sh SS|FF DESIGN.odb SPEF FINAL.sdc VIEWS_DIR
+# usage: checks/timing_model.sh SS|FF DESIGN.odb SPEF FINAL.sdc VIEWS_DIR [func|shift]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +11,7 @@ design=${2:-}
 spef=${3:-}
 final_sdc=${4:-}
 views=${5:-}
+mode=${6:-func}
 
 fail() {
   echo "FAIL timing_model: $*"
@@ -18,13 +19,14 @@ fail() {
 }
 
 [[ $corner == SS || $corner == FF ]] || fail "corner '$corner' is neither SS nor FF"
+[[ $mode == func || $mode == shift ]] || fail "mode '$mode' is neither func nor shift"
 lower=${corner,,}
-model=$views/sru_$lower.lib
-delivered=$views/sru_func_$lower.sdc
+model=$views/sru_${mode}_$lower.lib
+delivered=$views/sru_${mode}_$lower.sdc
 for input in "$design" "$spef" "$final_sdc" "$model" "$delivered"; do
   [[ -s $input ]] || fail "cannot read '$input'"
 done
-work=$out/timing_model_$corner
+work=$out/timing_model_${mode}_$corner
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot write $work"
 
@@ -34,7 +36,7 @@ python3 "$root/checks/timing_model.py" constraints "$delivered" "$work/ports.sdc
 run() {
   local name=$1 script=$2
   shift 2
-  env CORNER=$corner MODE=func OUT=$work/$name.tsv "$@" \
+  env CORNER=$corner MODE=$mode OUT=$work/$name.tsv "$@" \
     timeout "$limit" "$tool" -no_init -threads 4 -exit "$root/checks/$script" > "$work/$name.log" 2>&1
   local status=$?
   if [[ $status -eq 124 ]]; then
@@ -49,11 +51,13 @@ run block port_slack.tcl SDC="$work/ports.sdc" DESIGN="$design" SPEF="$spef"
 run wrapper timing_model.tcl SDC="$work/ports.sdc" NETLIST="$work/top.v" TOP=sru_top MODEL="$model" PATHS="$work/paths"
 run latency timing_model.tcl SDC="$delivered" NETLIST="$work/top.v" TOP=sru_top MODEL="$model" LATENCY="$work/latency.txt"
 
+# Both modes share the clock tree and its derates, so the report from the
+# final SDC serves the shift models too.
 CHECKS_OUT=$work "$root/checks/insertion_delay.sh" "$corner" "$design" "$final_sdc" "$spef" > "$work/insertion.txt"
 grep -q '^PASS insertion_delay\|^FAIL insertion_delay: .*above' "$work/insertion.txt" ||
   fail "no insertion delay report, $(tail -n 1 "$work/insertion.txt")"
 
-python3 "$root/checks/timing_model.py" compare "$corner" "$model" "$work/block.tsv" "$work/wrapper.tsv" \
+python3 "$root/checks/timing_model.py" compare "$corner $mode" "$model" "$work/block.tsv" "$work/wrapper.tsv" \
   "$work/paths_max.json" "$work/paths_min.json" "$work/latency.txt" "$delivered" "$work/insertion.txt" > "$work/compare.txt"
 status=$?
 grep -v '^PASS\|^FAIL' "$work/compare.txt"

@@ -475,12 +475,20 @@ committed = "views/sru.lef"
 built = "$handoff_build/handoff/sru.lef"
 
 [[rebuilt]]
-committed = "views/sru_ss.lib"
-built = "$handoff_build/handoff/sru_ss.lib"
+committed = "views/sru_func_ss.lib"
+built = "$handoff_build/handoff/sru_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/sru_ff.lib"
-built = "$handoff_build/handoff/sru_ff.lib"
+committed = "views/sru_func_ff.lib"
+built = "$handoff_build/handoff/sru_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/sru_shift_ss.lib"
+built = "$handoff_build/handoff/sru_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/sru_shift_ff.lib"
+built = "$handoff_build/handoff/sru_shift_ff.lib"
 
 [[rebuilt]]
 committed = "views/sru_func_ss.sdc"
@@ -516,10 +524,10 @@ needs = ["$handoff_build/final.def", "$handoff_build/final.spef", "$handoff_buil
 
 [[fault]]
 name = "model_setup_arc_longer"
-build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_ff.lib $handoff_build/handoff/sru_ff.lib"
+build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_func_ff.lib $handoff_build/handoff/sru_func_ff.lib"
 command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
 says = "FAIL timing_model: FF"
-needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_func_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
 
 [[fault]]
 name = "abstract_strap_dropped"
@@ -530,7 +538,14 @@ needs = ["$handoff_build/final.def", "$handoff_build/handoff/sru.lef"]
 
 [[fault]]
 name = "model_minimum_period_raised"
-build = "python3 tests/cases/model_period_raised.py $handoff_build/handoff/sru_ff.lib $handoff_build/handoff/sru_ff.lib"
+build = "python3 tests/cases/model_period_raised.py $handoff_build/handoff/sru_func_ff.lib $handoff_build/handoff/sru_func_ff.lib"
 command = "make --no-print-directory check-model-ff BUILD=$handoff_build"
 says = "clk minimum_period 900.0 ps above its 847.0 ps period"
-needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_func_ff.lib", "$handoff_build/handoff/sru_func_ff.sdc"]
+
+[[fault]]
+name = "model_shift_setup_arc_longer"
+build = "python3 tests/cases/model_arc_changed.py $handoff_build/handoff/sru_shift_ff.lib $handoff_build/handoff/sru_shift_ff.lib"
+command = "make --no-print-directory check-model-shift-ff BUILD=$handoff_build"
+says = "FAIL timing_model: FF shift"
+needs = ["$handoff_build/final.odb", "$handoff_build/final.spef", "$handoff_build/final.sdc", "$handoff_build/handoff/sru_shift_ff.lib", "$handoff_build/handoff/sru_shift_ff.sdc"]

@@ -1,23 +1,28 @@
-# one corner a session, so the fast view never takes the slow delays
+# one mode and corner a session, so the fast view never takes the slow delays
 set out $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+if {$mode ni {func shift}} {
+  puts "handoff: mode '$mode' is neither func nor shift"
+  exit 1
+}
 
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
 read_db $::env(HANDOFF_ODB)
 
-# functional mode as sign-off times it, with scan_en held low
-set ::env(SIGNOFF_MODE) func
+# the mode as sign-off times it, with scan_en held low in func and high in shift
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name sru_$corner -cell_name sru $out/sru_$corner.lib
+write_timing_model -library_name sru_${mode}_$corner -cell_name sru $out/sru_${mode}_$corner.lib
 
 # abstract with every layer obstructed, and the block's own metal on M8 and
 # M9, from which views/abstract_grid.py opens those two layers
-if {$corner == "ss"} {
+if {$mode == "func" && $corner == "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/abstract_full.lef
 
   # special wiring with its vias, and the supply pins

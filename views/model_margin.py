@@ -65,7 +65,7 @@ def pad(text, port, check, step):
 
 
 def main():
-    corner, model, block_path, wrapper_path = sys.argv[1:5]
+    view, model, block_path, wrapper_path = sys.argv[1:5]
     try:
         block, wrapper = load(block_path), load(wrapper_path)
         if set(block) != set(wrapper):
@@ -95,7 +95,7 @@ def main():
     except (Unreadable, OSError) as error:
         print("FAIL model_margin: %s" % error)
         sys.exit(1)
-    print("model_margin: %s %d arcs raised" % (corner, raised))
+    print("model_margin: %s %d arcs raised" % (view, raised))
 
 
 if __name__ == "__main__":

@@ -30,40 +30,40 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: west edge, load-store unit
-# clk reaches the register nearest its mean clock arrival (gen_lookup[3].u_lookup_port.queue_bank[0]$_DFFE_PP_/CLK)
-# at 190.245 ps early and 221.058 ps late at the FF corner.
+# clk reaches the register nearest its mean clock arrival (u_rm_xbar.gen_rm_bank[0].u_rm_bank.gen_slot[1].data[46]$_DFF_P_/CLK)
+# at 197.635 ps early and 228.720 ps late at the FF corner.
 set west_inputs [get_ports -filter "direction == input" {lookup* replay*}]
 set west_outputs [get_ports -filter "direction == output" {lookup* replay*}]
-set_input_delay -clock clk -max 561.058 $west_inputs
-set_input_delay -clock clk -min 190.245 $west_inputs
-set_output_delay -clock clk -max 118.942 $west_outputs
-set_output_delay -clock clk -min -190.245 $west_outputs
+set_input_delay -clock clk -max 568.720 $west_inputs
+set_input_delay -clock clk -min 197.635 $west_inputs
+set_output_delay -clock clk -max 111.280 $west_outputs
+set_output_delay -clock clk -min -197.635 $west_outputs
 
 # clk: east edge, L2 controller
 set east_inputs [get_ports -filter "direction == input" {fill* probe* evict*}]
 set east_outputs [get_ports -filter "direction == output" {fill* probe* evict*}]
-set_input_delay -clock clk -max 641.058 $east_inputs
-set_input_delay -clock clk -min 190.245 $east_inputs
-set_output_delay -clock clk -max 198.942 $east_outputs
-set_output_delay -clock clk -min -190.245 $east_outputs
+set_input_delay -clock clk -max 648.720 $east_inputs
+set_input_delay -clock clk -min 197.635 $east_inputs
+set_output_delay -clock clk -max 191.280 $east_outputs
+set_output_delay -clock clk -min -197.635 $east_outputs
 
 # clk: scan chains 0 to 10
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 644.558 $core_scan_inputs
-set_input_delay -clock clk -min 190.245 $core_scan_inputs
-set_output_delay -clock clk -max 202.442 $core_scan_outputs
-set_output_delay -clock clk -min -190.245 $core_scan_outputs
+set_input_delay -clock clk -max 652.220 $core_scan_inputs
+set_input_delay -clock clk -min 197.635 $core_scan_inputs
+set_output_delay -clock clk -max 194.780 $core_scan_outputs
+set_output_delay -clock clk -min -197.635 $core_scan_outputs
 
 # reg_clk: register port and scan chain 11
 # reg_clk reaches the register nearest its mean clock arrival (u_regs.transfer_write$_SDFF_PP0_/CLK)
-# at 40.505 ps early and 47.471 ps late at the FF corner.
+# at 40.037 ps early and 46.951 ps late at the FF corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5047.471 $register_inputs
-set_input_delay -clock reg_clk -min 40.505 $register_inputs
-set_output_delay -clock reg_clk -max 4952.529 $register_outputs
-set_output_delay -clock reg_clk -min -40.505 $register_outputs
+set_input_delay -clock reg_clk -max 5046.951 $register_inputs
+set_input_delay -clock reg_clk -min 40.037 $register_inputs
+set_output_delay -clock reg_clk -max 4953.049 $register_outputs
+set_output_delay -clock reg_clk -min -40.037 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

@@ -27,24 +27,24 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: functional ports and scan chains 0 to 10
-# clk reaches the register nearest its mean clock arrival (spare_17_sdfhx1_1/CLK)
-# at 191.249 ps early and 218.388 ps late at the FF corner.
+# clk reaches the register nearest its mean clock arrival (u_rm_xbar.gen_rm_bank[4].u_rm_bank.s2_op[1]$_SDFF_PP0_/CLK)
+# at 197.607 ps early and 225.412 ps late at the FF corner.
 set core_inputs [get_ports -filter "direction == input" {lookup* replay* fill* probe* evict* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_outputs [get_ports -filter "direction == output" {lookup* replay* fill* probe* evict* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 5218.388 $core_inputs
-set_input_delay -clock clk -min 191.249 $core_inputs
-set_output_delay -clock clk -max 4781.612 $core_outputs
-set_output_delay -clock clk -min -191.249 $core_outputs
+set_input_delay -clock clk -max 5225.412 $core_inputs
+set_input_delay -clock clk -min 197.607 $core_inputs
+set_output_delay -clock clk -max 4774.588 $core_outputs
+set_output_delay -clock clk -min -197.607 $core_outputs
 
 # reg_clk: register port and scan chain 11
 # reg_clk reaches the register nearest its mean clock arrival (u_regs.xreq$_SDFFE_PP0P_/CLK)
-# at 12.467 ps early and 14.925 ps late at the FF corner.
+# at 12.469 ps early and 14.926 ps late at the FF corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5014.925 $register_inputs
-set_input_delay -clock reg_clk -min 12.467 $register_inputs
-set_output_delay -clock reg_clk -max 4985.075 $register_outputs
-set_output_delay -clock reg_clk -min -12.467 $register_outputs
+set_input_delay -clock reg_clk -max 5014.926 $register_inputs
+set_input_delay -clock reg_clk -min 12.469 $register_inputs
+set_output_delay -clock reg_clk -max 4985.074 $register_outputs
+set_output_delay -clock reg_clk -min -12.469 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

@@ -27,24 +27,24 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: functional ports and scan chains 0 to 10
-# clk reaches the register nearest its mean clock arrival (u_sweep.gen_walker[0].row[3]$_SDFFE_PP0P_/CLK)
-# at 282.657 ps early and 324.449 ps late at the SS corner.
+# clk reaches the register nearest its mean clock arrival (u_sweep.gen_walker[5].wait_cycles[1]$_SDFFE_PP0P_/CLK)
+# at 286.324 ps early and 329.997 ps late at the SS corner.
 set core_inputs [get_ports -filter "direction == input" {lookup* replay* fill* probe* evict* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_outputs [get_ports -filter "direction == output" {lookup* replay* fill* probe* evict* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 5324.449 $core_inputs
-set_input_delay -clock clk -min 282.657 $core_inputs
-set_output_delay -clock clk -max 4675.551 $core_outputs
-set_output_delay -clock clk -min -282.657 $core_outputs
+set_input_delay -clock clk -max 5329.997 $core_inputs
+set_input_delay -clock clk -min 286.324 $core_inputs
+set_output_delay -clock clk -max 4670.003 $core_outputs
+set_output_delay -clock clk -min -286.324 $core_outputs
 
 # reg_clk: register port and scan chain 11
 # reg_clk reaches the register nearest its mean clock arrival (u_regs.xreq$_SDFFE_PP0P_/CLK)
-# at 18.887 ps early and 22.992 ps late at the SS corner.
+# at 18.870 ps early and 22.974 ps late at the SS corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5022.992 $register_inputs
-set_input_delay -clock reg_clk -min 18.887 $register_inputs
-set_output_delay -clock reg_clk -max 4977.008 $register_outputs
-set_output_delay -clock reg_clk -min -18.887 $register_outputs
+set_input_delay -clock reg_clk -max 5022.974 $register_inputs
+set_input_delay -clock reg_clk -min 18.870 $register_inputs
+set_output_delay -clock reg_clk -max 4977.026 $register_outputs
+set_output_delay -clock reg_clk -min -18.870 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

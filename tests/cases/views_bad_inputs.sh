@@ -13,7 +13,7 @@ bad=$out/bad_views
 export CHECKS_OUT=$bad/out
 
 for input in "$build/final.def" "$build/final.odb" "$build/final.spef" "$build/final.sdc" \
-    "$views/sru_func_ss.sdc" "$views/sru_ss.lib" "$views/margin_ss/block.tsv" "$views/margin_ss/wrapper.tsv"; do
+    "$views/sru_func_ss.sdc" "$views/sru_func_ss.lib" "$views/margin_func_ss/block.tsv" "$views/margin_func_ss/wrapper.tsv"; do
   if [[ ! -s $input ]]; then
     echo "bad inputs: cannot read $input"
     exit 1
@@ -49,9 +49,9 @@ fi
 
 # timing model: the setup arc of lookup0_req_valid 20 ps longer
 cp "$views/sru_func_ss.sdc" "$bad/model/"
-if python3 tests/cases/model_arc_changed.py "$views/sru_ss.lib" "$bad/model/sru_ss.lib" lookup0_req_valid; then
+if python3 tests/cases/model_arc_changed.py "$views/sru_func_ss.lib" "$bad/model/sru_func_ss.lib" lookup0_req_valid; then
   expect_failure timing_model 'timing_model: SS .* [1-9][0-9]* values outside' \
-    checks/timing_model.sh SS "$build/final.odb" "$build/final.spef" "$build/final.sdc" "$bad/model"
+    checks/timing_model.sh SS "$build/final.odb" "$build/final.spef" "$build/final.sdc" "$bad/model" func
 else
   echo "== timing_model: bad input not made"
   missed=$((missed + 1))
@@ -61,10 +61,10 @@ fi
 margin_case() {
   local name=$1 port=$2 step=$3
   awk -F '\t' -v OFS='\t' -v port="$port" -v step="$step" '$1 == port { $3 += step } { print }' \
-    "$views/margin_ss/wrapper.tsv" > "$bad/margin/$name.tsv"
-  cp "$views/sru_ss.lib" "$bad/margin/$name.lib"
+    "$views/margin_func_ss/wrapper.tsv" > "$bad/margin/$name.tsv"
+  cp "$views/sru_func_ss.lib" "$bad/margin/$name.lib"
   expect_failure "$name" "model_margin: $port setup is [0-9.]+ ps better" \
-    python3 views/model_margin.py SS "$bad/margin/$name.lib" "$views/margin_ss/block.tsv" "$bad/margin/$name.tsv"
+    python3 views/model_margin.py SS "$bad/margin/$name.lib" "$views/margin_func_ss/block.tsv" "$bad/margin/$name.tsv"
 }
 margin_case margin_output lookup0_rsp_valid 3
 margin_case margin_input lookup0_req_valid 25
