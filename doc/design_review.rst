@@ -10,7 +10,11 @@ line counts, replays and port budgets. Their fixes are the remap flush, the
 count limit, the replay reservation and pairing rules and the port budget
 reference. Rows R12 to R15 come from a review of the change that gates the
 macro clocks and removes the hold padding, read against the requirements,
-the block specification, runs r21 and r23 and the libraries. Every fix is part of the specification (the block specification and the
+the block specification, runs r21 and r23 and the libraries. Rows R16 to
+R20 come from a review of a trial top that would hold the block through its
+views. R16 to R18 showed that such a top cannot test the views as planned,
+so it was not built, and R19 and R20 are gaps in the views that were
+closed. Every fix is part of the specification (the block specification and the
 interface specification).
 
 Bench runs are the testbench tests of the same name, and the two Murphi
@@ -164,6 +168,51 @@ the runs and in the sign-off report, not here.
        renewed before the release commit.
      - ``signoff run --only mutants`` (mutants 8, 11 and 94 in the gate
        enables caught), the release run r26
+   * - R16
+     - Port budgets count from the mean clock arrival at the top's own
+       registers. A top with none counts them from its ``clk`` port, while
+       the block's timing arcs carry its insertion delay, so
+       ``fill_rsp_data[0]`` leaves at 595 ps at SS against about 422 ps
+       required and every input's hold arc fails against a minimum input
+       delay of 0.
+     - high
+     - A trial top needs the neighbours' port registers on a tree matched to
+       the block's, which makes it a new design. Not built.
+     - none. The integration notes say that the top must balance the
+       neighbours' clock arrivals with the block's.
+   * - R17
+     - The IR drop limit is shared between levels. A top with its own 3%
+       beside the block's 3% passes at a total near 4.8%.
+     - medium
+     - Not built. The integration notes keep the block's 3% and leave the
+       chip the rest of its budget.
+     - integration notes, Power
+   * - R18
+     - Sign-off wants a buffer or pad at each switching port. A west edge
+       with no top cell, where the load-store unit abuts, fails the
+       electrical check.
+     - medium
+     - Not built.
+     - none
+   * - R19
+     - A top grid counted from the top's origin at the block's pitch puts
+       VDD straps onto the block's VSS strap ends unless the block's origin
+       sits on the 12.5 um strap period.
+     - high
+     - The integration notes give the strap offsets on M8 and M9 and require
+       the block's origin on the 12.5 um period.
+     - integration notes, Power
+   * - R20
+     - The hand-off carried timing models in function mode only. In shift
+       mode ``reg_clk``'s mean arrival at SS is 18.9 ps early and 23.0 ps
+       late against 67.0 ps and 79.7 ps in function mode, and the scan
+       paths behind ``scan_en`` are timed in shift only, so a top that times
+       scan shift through the function model is wrong.
+     - high
+     - Shift-mode models at SS and FF, written from the shift constraints
+       one corner a session and checked as the function models are.
+     - ``make check-model-shift-ss`` and ``check-model-shift-ff``, fault
+       ``model_shift_setup_arc_longer``
    * - S1
      - A remap entry outlives a change of its own page's translation, so a
        lookup redirects to a leader that no longer maps to the same page.

@@ -218,13 +218,15 @@ netlist are built only, never committed.
        ``make check-abstract-grid`` compares the M8 and M9 shapes with the
        routed layout
    * - Liberty
-     - ``sru_ss.lib``, ``sru_ff.lib``
-     - timing model in function mode at SS and FF, written one corner a
-       session without driving cells. ``make check-model-ss`` and
-       ``check-model-ff`` time a wrapper around the model with the
-       delivered SDC and compare each port's setup, hold and
-       clock-to-output figures with the routed block, within 1% or 1 ps,
-       and the ``clk`` insertion delay with the insertion delay report
+     - ``sru_{func,shift}_{ss,ff}.lib``
+     - timing models of each mode at SS and FF, written one mode and
+       corner a session from the delivered SDC without driving cells.
+       ``make check-model-ss`` and ``check-model-ff`` (function) and
+       ``check-model-shift-ss`` and ``check-model-shift-ff`` (shift) time a
+       wrapper around the model with the delivered SDC of its mode and
+       compare each port's setup, hold and clock-to-output figures with the
+       routed block, within 1% or 1 ps, and the ``clk`` insertion delay with
+       the insertion delay report
    * - netlist
      - ``sru.v``
      - routed netlist with scan stitched and the spare cells
@@ -259,6 +261,26 @@ because M7 is obstructed there, and a V8 cut of the top lies inside its own
 M8 and M9, which stay clear of the grown straps, so it stands at least
 0.08 um from every V8 cut of the block, against the 0.057 um cut spacing.
 
+The function models (``sru_func_ss.lib``, ``sru_func_ff.lib``) serve
+functional timing at SS and FF, with ``clk`` at 847 ps. The shift models
+(``sru_shift_ss.lib``, ``sru_shift_ff.lib``) serve scan shift at 100 MHz on
+both clocks with ``scan_en`` held high. A model must be timed with the
+delivered SDC of its own mode and corner, because the mean clock arrivals
+differ between the modes (for ``reg_clk`` at SS, 67.0 ps early and 79.7 ps
+late in function against 18.9 ps and 23.0 ps in shift). Each model holds
+the arrivals of its own mode only.
+
+In the shift models ``scan_en`` is a constant, as it is in the function
+models, so neither model times it and the top must time its change between
+shift and capture itself. It holds the SRAM chip enables off, so the SRAMs
+are idle and no path ends at a chip enable. The case analysis removes only
+the paths that it makes constant. The setup and hold arcs of the scan flops
+do not depend on the scan enable, so the functional ports keep their arcs in
+a shift model, timed against the 5 ns shift budgets. These arcs are no check
+of functional timing, which only the function models give. Both resets are
+held high in shift, and in either mode the top takes the reset budget from
+Clocks and resets, as below.
+
 The model writer times the internal ``CON`` to ``SN`` arc of the library's
 two-output cells, the full adder ``FAx1`` and the half adder ``HAxp5``, too
 short: by up to 55.7 ps on one cell (``tools/model_probe``). Release 1.0
@@ -281,8 +303,30 @@ Power
 -----
 
 The block carries the chip grid's M8 and M9 straps over its outline and
-connects to them through its own M5 to M7 straps. Its supply is taken at
-the M9 feed points, which assume each rail's bumps on a 50 um pitch under
+connects to them through its own M5 to M7 straps. The straps repeat every
+12.5 um. Their centre lines, counted from the block's origin, are given
+below, on M8 in y and on M9 in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M8 (y)
+     - M9 (x)
+   * - VSS
+     - 3.0 + 12.5n um, 3.0 to 315.5
+     - 3.0 + 12.5n um, 3.0 to 353.0
+   * - VDD
+     - 9.25 + 12.5n um, 9.25 to 309.25
+     - 9.25 + 12.5n um, 9.25 to 359.25
+
+The top's grid must run on the same 12.5 um period, with VSS at 3.0 um and
+VDD at 9.25 um past each multiple of 12.5 um from the top's origin, and the
+block's origin must be placed at a whole multiple of 12.5 um in x and in y.
+A block placed off that period puts the top's VDD straps onto the block's
+VSS strap ends at the edges.
+
+The block's supply is taken at the M9 feed points, which assume each rail's bumps on a 50 um pitch under
 16 um pads, about 42 points per rail. A different bump pattern over the
 block requires the block's drop to be computed again.
 
