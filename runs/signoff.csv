@@ -2,17 +2,17 @@ name,figure,value
 sru,bench_lookup_latency_cycles,6
 sru,bench_lookups_per_cycle,3.276
 sru,bench_reverse_ops_per_cycle,2.671
-sru,cell_area_um2,15595.1
+sru,cell_area_um2,15477.1
 sru,core_area_um2,115479
 sru,die_area_um2,115479
 sru,die_aspect_ratio,1.15324
 sru,excepted_endpoints,300
 sru,exceptions,18
-sru,hold_slack_ns,0.003132
+sru,hold_slack_ns,0.005088
 sru,max_delays_ns,10.847
 sru,period_ns,0.847
-sru,power_mw,192.353
-sru,setup_slack_ns,0.021873
+sru,power_mw,192.043
+sru,setup_slack_ns,0.013393
 sru,synth_cells,85253
 sru,timed_endpoints,75628
-sru,wire_length_um,1.32739e+06
+sru,wire_length_um,1.32519e+06
