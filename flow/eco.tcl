@@ -30,8 +30,9 @@ report_tns
 
 # Nothing to mend leaves the database as the router wrote it.
 # The parasitics are sign-off's own, so setup is repaired to the slack
-# that release 1.2 signed off with less 5 ps, and 5 ps more, because routing
-# the repaired nets again cost the worst path 3.8 ps in r27.
+# that release 1.2 signed off with less 5 ps, and 5 ps more, because the
+# hold repair below may spend setup slack (a 48 ps hold cell on an input
+# cost the worst path 3.8 ps in r27).
 set setup_margin 22
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
