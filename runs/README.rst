@@ -279,6 +279,55 @@ A record of each run that decided something follows the table.
      - 0
      - 15,595 (sign-off; 62.6% with macros)
      - `r26-release.rst`_
+   * - r27a
+     - r26 with estimates from the extraction rules at global route and
+       the routed ECO on OpenRCX parasitics; final, flow timer on OpenRCX
+     - +5.5
+     - 0
+     - +4.1 (FF)
+     - 3 tracks on 3 gcell edges, free tracks left
+     - 0
+     - not recorded
+     - `r27-estimates-and-extraction.rst`_
+   * - r27b
+     - r27a with an ECO setup margin of 17 ps; final
+     - +10.3
+     - 0
+     - +4.7 (FF)
+     - 3 tracks on 3 gcell edges, free tracks left
+     - 0
+     - not recorded
+     - `r27-estimates-and-extraction.rst`_
+   * - r27c
+     - r27b with a setup margin of 25 ps at global route; final
+     - +13.3
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - not recorded
+     - `r27-estimates-and-extraction.rst`_
+   * - r27d
+     - r27c with an ECO setup margin of 22 ps; final, then sign-off
+       --only slack and others with --record
+     - +13.4 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,477 (sign-off)
+     - `r27-estimates-and-extraction.rst`_
+   * - r28
+     - release 1.3 from an empty build folder in the checkout, r27d's
+       layout; whole sign-off with --release and the testbench lock,
+       SIGNOFF PASS
+     - +13.4 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,477 (sign-off; 62.5% with macros)
+     - `r28-release.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -293,3 +342,5 @@ A record of each run that decided something follows the table.
 .. _r23-release.rst: r23-release.rst
 .. _r24-r25-macro-gates-and-hold.rst: r24-r25-macro-gates-and-hold.rst
 .. _r26-release.rst: r26-release.rst
+.. _r27-estimates-and-extraction.rst: r27-estimates-and-extraction.rst
+.. _r28-release.rst: r28-release.rst
