@@ -312,6 +312,20 @@ fails:
    differs: lookup0_req_valid setup 4777.510 ps in the block, 4757.508 ps in the model, 1.000 ps allowed
    FAIL timing_model: FF shift 981 ports, 1 values outside 1% or 1 ps, largest difference 20.00 ps at lookup0_req_valid setup; ...
 
+CI
+--
+
+``.ci/run`` on a fresh clone of c59bc9e with an empty HOME, started while
+the release run was in its last checks, passed every step in 35 minutes,
+over the aim of 30. The layout step's sign-off spent 29 minutes in the
+constraint checks.
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 1736 s
+   PASS  sdc          21 of 21 items passed, 1737 s
+   ci: 10 passed, 0 failed
+
 Not checked here
 ----------------
 
