@@ -1,7 +1,11 @@
 package sru_pkg;
 
-  // sizing
+  // sizing, 16 unless the build sets SRU_RM_BANKS
+`ifdef SRU_RM_BANKS
+  parameter int RM_BANKS = `SRU_RM_BANKS;
+`else
   parameter int RM_BANKS = 16;
+`endif
   parameter int REMAP_BANKS = RM_BANKS / 2;
   parameter int RM_BANK_BITS = $clog2(RM_BANKS);
   parameter int REMAP_BANK_BITS = $clog2(REMAP_BANKS);
