@@ -15,7 +15,7 @@ module sru_tb;
   localparam int READY_LOW = 2;
 
   localparam int SYNC_EDGES = 2;
-  localparam int INIT_CYCLES = 256;
+  localparam int INIT_CYCLES = MACRO_ROWS * STACK;
   localparam int READY_LIMIT = 270;
   localparam int SWEEP_MARGIN = 8;
   localparam int ENABLE_MARGIN = 8;
