@@ -6,7 +6,7 @@ PYTHON ?= python3
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering
 CFLAGS := -O2 -mcx16
 
-CHECKS := sru_messages_0 sru_messages_1 sru_bank_pipeline_0 sru_bank_pipeline_1
+CHECKS := sru_messages_0 sru_messages_1 sru_bank_pipeline_0 sru_bank_pipeline_1 sru_bank_pipeline_2 sru_bank_pipeline_3
 
 .PHONY: model murphi throughput clean
 .SECONDARY:
@@ -28,6 +28,14 @@ $(BUILD)/%_0.m: %.m | $(BUILD)
 $(BUILD)/%_1.m: %.m | $(BUILD)
 	sed 's/^  CONFIG: 0;/  CONFIG: 1;/' $< > $@
 	grep -q '^  CONFIG: 1;' $@
+
+$(BUILD)/%_2.m: %.m | $(BUILD)
+	sed 's/^  CONFIG: 0;/  CONFIG: 2;/' $< > $@
+	grep -q '^  CONFIG: 2;' $@
+
+$(BUILD)/%_3.m: %.m | $(BUILD)
+	sed 's/^  CONFIG: 0;/  CONFIG: 3;/' $< > $@
+	grep -q '^  CONFIG: 3;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) $< --output $@

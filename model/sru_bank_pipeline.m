@@ -2,19 +2,26 @@
 -- To fit the run time, virtual page 1 fills only physical page 0, so page 1
 -- is always led by virtual page 0. CONFIG 1 has two places, so two sweeps
 -- overlap, and fixes the leading page (fills come from page 0, probes from
--- page 1).
+-- page 1). CONFIG 2 is the stacked bank of RM_BANKS = 8: each way is two
+-- macros deep, physical page p lives in half p, and the remap bank has one
+-- row in each half. Virtual page 1 probes page 0 and installs into the row
+-- of half 1, and virtual page 2 probes page 1 and installs into half 0.
+-- CONFIG 3 is CONFIG 2 with a third write-buffer entry.
 
 const
   CONFIG: 0;
-  VPAGES: 2;
+  STACK: (CONFIG >= 2 ? 2 : 1);
+  VPAGES: (CONFIG >= 2 ? 3 : 2);
   PPAGES: 2;
   WAYS: 2;
+  SLOTS: STACK * WAYS;
   LINES: 1;
-  ROWS: 1;
-  PLACES: CONFIG + 1;
+  HALF_ROWS: 1;
+  ROWS: STACK * HALF_ROWS;
+  PLACES: (CONFIG = 0 ? 1 : 2);
   FILL_CHOICES: (CONFIG = 0 ? PPAGES + 1 : PPAGES);
   PROBE_CHOICES: (CONFIG = 0 ? VPAGES * PPAGES : PPAGES);
-  WB_DEPTH: 2;
+  WB_DEPTH: (CONFIG = 3 ? 3 : 2);
   REPLAY_DEPTH: 1;
   INSTALL_DEPTH: 1;
   WALK_FORCE: 2;
@@ -23,7 +30,12 @@ type
   VPage: 0..VPAGES-1;
   PPage: 0..PPAGES-1;
   Way: 0..WAYS-1;
+  Half: 0..STACK-1;
+  Slot: 0..SLOTS-1;
   Row: 0..ROWS-1;
+  HalfRow: 0..HALF_ROWS-1;
+  -- the half a lookup reads, STACK for none
+  LookupHalf: 0..STACK;
   Place: 0..PLACES-1;
   Count: 0..LINES;
   LineCount: 1..LINES;
@@ -43,6 +55,7 @@ type
     lead: VPage;
   end;
   Ways: array [Way] of RmEntry;
+  Halves: array [Half] of Ways;
 
   Op: record
     kind: OpKind;
@@ -58,6 +71,7 @@ type
   end;
 
   BufferEntry: record
+    half: Half;
     way: Way;
     entry: RmEntry;
   end;
@@ -65,13 +79,13 @@ type
   -- ppn is a checker field, not held by the design
   Install: record
     row: Row;
-    slot: Way;
+    slot: Slot;
     ppn: PPage;
   end;
 
   RemapEntry: record
     valid: boolean;
-    slot: Way;
+    slot: Slot;
     ppn: PPage;
   end;
 
@@ -79,14 +93,15 @@ type
     valid: boolean;
     kind: RemapOp;
     row: Row;
-    slot: Way;
+    slot: Slot;
     ppn: PPage;
   end;
+  RemapStages: array [Half] of RemapStage;
 
   SweepPlace: record
     valid: boolean;
-    slot: Way;
-    visits: 0..ROWS;
+    slot: Slot;
+    visits: array [Half] of 0..HALF_ROWS;
     writing: boolean;
   end;
   Places: array [Place] of SweepPlace;
@@ -102,8 +117,8 @@ var
   evict_head: Stage;
 
   -- reverse-map bank
-  sram: Ways;
-  reference: Ways;
+  sram: Halves;
+  reference: Halves;
   s1: Stage;
   s2: Stage;
   wb: array [0..WB_DEPTH-1] of BufferEntry;
@@ -120,11 +135,11 @@ var
 
   -- remap bank
   remap: RemapTable;
-  r1: RemapStage;
-  r2: RemapStage;
-  walk_state: WalkState;
-  walk_row: Row;
-  walk_wait: 0..WALK_FORCE;
+  r1: RemapStages;
+  r2: RemapStages;
+  walk_state: array [Half] of WalkState;
+  walk_row: array [Half] of HalfRow;
+  walk_wait: array [Half] of 0..WALK_FORCE;
 
 procedure clear_entry(var e: RmEntry);
 begin
@@ -178,16 +193,24 @@ begin
 end;
 
 -- bank contents as a read with bypass sees them, youngest buffer entry last
-function merged(): Ways;
-var e: Ways;
+function merged(): Halves;
+var e: Halves;
 begin
   e := sram;
   for i: 0..WB_DEPTH-1 do
     if i < wb_count then
-      e[wb[i].way] := wb[i].entry;
+      e[wb[i].half][wb[i].way] := wb[i].entry;
     endif;
   endfor;
   return e;
+end;
+
+function op_half(o: Op): Half;
+begin
+  if o.kind = DONE then
+    return places[o.place].slot / WAYS;
+  endif;
+  return o.ppn % STACK;
 end;
 
 function free_places(): 0..PLACES;
@@ -209,20 +232,21 @@ begin
   return n;
 end;
 
-function slot_swept_in(p: Places; s: Way): boolean;
+function slot_swept_in(p: Places; s: Slot): boolean;
 begin
   return exists k: Place do p[k].valid & p[k].slot = s endexists;
 end;
 
-function walk_needed_in(p: Places): boolean;
+function walk_needed_in(p: Places; h: Half): boolean;
 begin
-  return exists k: Place do p[k].valid & p[k].visits < ROWS endexists;
+  return exists k: Place do p[k].valid & p[k].visits[h] < HALF_ROWS endexists;
 end;
 
 function done_place(): 0..PLACES;
 begin
   for k: Place do
-    if places[k].valid & places[k].visits = ROWS & !places[k].writing then
+    if places[k].valid & !places[k].writing
+       & forall h: Half do places[k].visits[h] = HALF_ROWS endforall then
       return k;
     endif;
   endfor;
@@ -231,11 +255,12 @@ end;
 
 -- every granted op takes a buffer slot as it leaves stage 2, whether it
 -- writes or not. An empty stage 1 means a drain at the next edge, and after
--- any other grant the bank is refused in the next cycle unless its buffer is
--- empty, so a drain comes first.
+-- any other grant the bank is refused in the next cycle unless the buffer
+-- and stage 2 together hold fewer ops than the buffer has entries, so a
+-- drain comes first.
 function credit(): boolean;
 begin
-  return !s1.valid | wb_count = 0 | wb_count = 1 & !s2.valid;
+  return !s1.valid | wb_count + (s2.valid ? 1 : 0) < WB_DEPTH;
 end;
 
 function eligible(g: Grant): boolean;
@@ -268,8 +293,8 @@ begin
   sweep := false;
 
   if o.kind = DONE then
-    clear_entry(e[places[o.place].slot]);
-    written := places[o.place].slot;
+    clear_entry(e[places[o.place].slot % WAYS]);
+    written := places[o.place].slot % WAYS;
     return;
   endif;
 
@@ -334,9 +359,11 @@ begin
   clear_stage(fill_head);
   clear_stage(probe_head);
   clear_stage(evict_head);
-  for w: Way do
-    clear_entry(sram[w]);
-    clear_entry(reference[w]);
+  for h: Half do
+    for w: Way do
+      clear_entry(sram[h][w]);
+      clear_entry(reference[h][w]);
+    endfor;
   endfor;
   clear_stage(s1);
   clear_stage(s2);
@@ -352,23 +379,26 @@ begin
     undefine remap[r].slot;
     undefine remap[r].ppn;
   endfor;
-  clear_remap_stage(r1);
-  clear_remap_stage(r2);
-  walk_state := W_IDLE;
-  walk_row := 0;
-  walk_wait := 0;
+  for h: Half do
+    clear_remap_stage(r1[h]);
+    clear_remap_stage(r2[h]);
+    walk_state[h] := W_IDLE;
+    walk_row[h] := 0;
+    walk_wait[h] := 0;
+  endfor;
 end;
 
--- A lookup wanting the remap bank and a replay leaving are inputs of the
--- edge. A replay waits for its probe response, which the L2 may hold back,
--- so it may leave in any cycle. New requests enter the empty port heads
+-- A lookup wanting a half of the remap bank and a replay leaving are inputs
+-- of the edge. A replay waits for its probe response, which the L2 may hold
+-- back, so it may leave in any cycle. New requests enter the empty port heads
 -- right after the edge.
 
-ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
+ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
   rule "clock"
     !after_edge & eligible(g) & (!replay_leaves | replay_count > 0)
   ==>
-  var view: Ways;
+  var view: Halves;
+  var half: Half;
   var written: 0..WAYS;
   var synonym: boolean;
   var sweep: boolean;
@@ -376,27 +406,37 @@ ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
   var ref_synonym: boolean;
   var ref_sweep: boolean;
   var k: 0..PLACES;
+  var oldest: 0..WB_DEPTH;
+  var uses: array [Half] of array [Way] of 0..2;
   var pre_places: Places;
   var pre_remap: RemapTable;
-  var wants_walk: boolean;
-  var take_walk: boolean;
-  var new_r1: RemapStage;
+  var wants_walk: array [Half] of boolean;
+  var forced: array [Half] of boolean;
+  var take_walk: array [Half] of boolean;
+  var install_go: boolean;
+  var install_half: Half;
+  var accesses: 0..3;
+  var new_r1: RemapStages;
   begin
     pre_places := places;
     pre_remap := remap;
 
     -- stage 2: read with bypass and update
     written := WAYS;
+    undefine half;
     if s2.valid then
+      half := op_half(s2.op);
       view := merged();
-      for w: Way do
-        if !same_entry(view[w], reference[w]) then
-          error "stage 2 read differs from the reference (lost write)";
-        endif;
+      for h: Half do
+        for w: Way do
+          if !same_entry(view[h][w], reference[h][w]) then
+            error "stage 2 read differs from the reference (lost write)";
+          endif;
+        endfor;
       endfor;
 
-      execute(s2.op, view, written, synonym, sweep);
-      execute(s2.op, reference, ref_written, ref_synonym, ref_sweep);
+      execute(s2.op, view[half], written, synonym, sweep);
+      execute(s2.op, reference[half], ref_written, ref_synonym, ref_sweep);
 
       if s2.op.kind = PROBE then
         if synonym then
@@ -407,9 +447,9 @@ ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
           -- a full install queue drops the install
           if install_count < INSTALL_DEPTH then
             for x: Way do
-              if view[x].state = LIVE & view[x].ppn = s2.op.ppn then
+              if view[half][x].state = LIVE & view[half][x].ppn = s2.op.ppn then
                 install_q[install_count].row := s2.op.vpn % ROWS;
-                install_q[install_count].slot := x;
+                install_q[install_count].slot := half * WAYS + x;
                 install_q[install_count].ppn := s2.op.ppn;
               endif;
             endfor;
@@ -429,8 +469,8 @@ ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
           if k = PLACES & !places[x].valid then k := x; endif;
         endfor;
         places[k].valid := true;
-        places[k].slot := written;
-        places[k].visits := 0;
+        places[k].slot := half * WAYS + written;
+        for h: Half do places[k].visits[h] := 0; endfor;
         places[k].writing := false;
       endif;
 
@@ -444,19 +484,46 @@ ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
       endif;
     endif;
 
-    -- drain in a cycle without a read, then take the new entry
-    if !s1.valid & wb_count > 0 then
-      sram[wb[0].way] := wb[0].entry;
-      for i: 0..WB_DEPTH-2 do wb[i] := wb[i+1]; endfor;
-      wb_count := wb_count - 1;
-      undefine wb[wb_count];
+    -- drains: the oldest entry of every half that no read uses this edge
+    for h: Half do
+      for w: Way do uses[h][w] := 0; endfor;
+    endfor;
+    if s1.valid then
+      for w: Way do uses[op_half(s1.op)][w] := 1; endfor;
     endif;
+    for h: Half do
+      if !(s1.valid & op_half(s1.op) = h) then
+        oldest := WB_DEPTH;
+        for i: 0..WB_DEPTH-1 do
+          if oldest = WB_DEPTH & i < wb_count & wb[i].half = h then oldest := i; endif;
+        endfor;
+        if oldest < WB_DEPTH then
+          uses[h][wb[oldest].way] := uses[h][wb[oldest].way] + 1;
+          sram[h][wb[oldest].way] := wb[oldest].entry;
+          for i: 0..WB_DEPTH-2 do
+            if i >= oldest then wb[i] := wb[i+1]; endif;
+          endfor;
+          wb_count := wb_count - 1;
+          undefine wb[wb_count];
+        endif;
+      endif;
+    endfor;
+    for h: Half do
+      for w: Way do
+        if uses[h][w] > 1 then
+          error "reverse-map macro with two accesses in one cycle";
+        endif;
+      endfor;
+    endfor;
+
+    -- then the new entry
     if s2.valid & wb_count = WB_DEPTH then
       error "stage 2 op finds no free buffer slot";
     endif;
     if written < WAYS then
+      wb[wb_count].half := half;
       wb[wb_count].way := written;
-      wb[wb_count].entry := view[written];
+      wb[wb_count].entry := view[half][written];
       wb_count := wb_count + 1;
     endif;
 
@@ -488,74 +555,101 @@ ruleset g: Grant; lookup_wants: boolean; replay_leaves: boolean do
       clear_stage(s1);
     endswitch;
 
-    -- remap bank, stage 2: walker compare against places valid this cycle
-    if r2.valid then
-      if pre_remap[r2.row].valid & slot_swept_in(pre_places, pre_remap[r2.row].slot) then
-        walk_state := W_CLEAR;
-      else
-        for x: Place do
-          if pre_places[x].valid & pre_places[x].visits < ROWS then
-            places[x].visits := places[x].visits + 1;
-          endif;
-        endfor;
-        walk_row := (walk_row + 1) % ROWS;
-        walk_state := W_IDLE;
-      endif;
-    endif;
-
-    -- remap bank, stage 1: the SRAM write or read is sampled here
-    clear_remap_stage(r2);
-    if r1.valid then
-      switch r1.kind
-      case R_INSTALL:
-        if !slot_swept_in(pre_places, r1.slot) then
-          remap[r1.row].valid := true;
-          remap[r1.row].slot := r1.slot;
-          remap[r1.row].ppn := r1.ppn;
+    for h: Half do
+      -- remap half, stage 2: walker compare against places valid this cycle
+      if r2[h].valid then
+        if pre_remap[r2[h].row].valid & slot_swept_in(pre_places, pre_remap[r2[h].row].slot) then
+          walk_state[h] := W_CLEAR;
+        else
+          for x: Place do
+            if pre_places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
+              places[x].visits[h] := places[x].visits[h] + 1;
+            endif;
+          endfor;
+          walk_row[h] := (walk_row[h] + 1) % HALF_ROWS;
+          walk_state[h] := W_IDLE;
         endif;
-      case R_CLEAR:
-        remap[r1.row].valid := false;
-        undefine remap[r1.row].slot;
-        undefine remap[r1.row].ppn;
-        for x: Place do
-          if pre_places[x].valid & pre_places[x].visits < ROWS then
-            places[x].visits := places[x].visits + 1;
-          endif;
-        endfor;
-        walk_row := (walk_row + 1) % ROWS;
-        walk_state := W_IDLE;
-      case R_READ:
-        r2 := r1;
-      endswitch;
-    endif;
-
-    -- remap bank arbitration: forced walker, install, lookup, walker
-    wants_walk := walk_needed_in(pre_places) & walk_state != W_BUSY;
-    take_walk := wants_walk & (walk_wait = WALK_FORCE | (install_count = 0 & !lookup_wants));
-    clear_remap_stage(new_r1);
-    if take_walk then
-      new_r1.valid := true;
-      new_r1.row := walk_row;
-      if walk_state = W_CLEAR then
-        new_r1.kind := R_CLEAR;
-      else
-        new_r1.kind := R_READ;
       endif;
-      walk_state := W_BUSY;
-      walk_wait := 0;
-    elsif install_count > 0 then
-      new_r1.valid := true;
-      new_r1.kind := R_INSTALL;
-      new_r1.row := install_q[0].row;
-      new_r1.slot := install_q[0].slot;
-      new_r1.ppn := install_q[0].ppn;
+
+      -- remap half, stage 1: the SRAM write or read is sampled here
+      clear_remap_stage(r2[h]);
+      if r1[h].valid then
+        switch r1[h].kind
+        case R_INSTALL:
+          if !slot_swept_in(pre_places, r1[h].slot) then
+            remap[r1[h].row].valid := true;
+            remap[r1[h].row].slot := r1[h].slot;
+            remap[r1[h].row].ppn := r1[h].ppn;
+          endif;
+        case R_CLEAR:
+          remap[r1[h].row].valid := false;
+          undefine remap[r1[h].row].slot;
+          undefine remap[r1[h].row].ppn;
+          for x: Place do
+            if pre_places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
+              places[x].visits[h] := places[x].visits[h] + 1;
+            endif;
+          endfor;
+          walk_row[h] := (walk_row[h] + 1) % HALF_ROWS;
+          walk_state[h] := W_IDLE;
+        case R_READ:
+          r2[h] := r1[h];
+        endswitch;
+      endif;
+    endfor;
+
+    -- remap arbitration: forced walker, install, lookup, walker. A walker
+    -- takes its half when no install or lookup is granted there.
+    for h: Half do
+      wants_walk[h] := walk_needed_in(pre_places, h) & walk_state[h] != W_BUSY;
+      forced[h] := wants_walk[h] & walk_wait[h] = WALK_FORCE;
+    endfor;
+    install_go := false;
+    undefine install_half;
+    if install_count > 0 then
+      install_half := install_q[0].row / HALF_ROWS;
+      install_go := !forced[install_half];
+    endif;
+    for h: Half do
+      take_walk[h] := wants_walk[h]
+        & (forced[h] | !(install_go & install_half = h) & !(!install_go & lookup = h));
+      accesses := 0;
+      if take_walk[h] then accesses := accesses + 1; endif;
+      if install_go & install_half = h then accesses := accesses + 1; endif;
+      if !install_go & lookup = h & !forced[h] then accesses := accesses + 1; endif;
+      if accesses > 1 then
+        error "remap macro with two accesses in one cycle";
+      endif;
+    endfor;
+
+    for h: Half do
+      clear_remap_stage(new_r1[h]);
+      if take_walk[h] then
+        new_r1[h].valid := true;
+        new_r1[h].row := h * HALF_ROWS + walk_row[h];
+        if walk_state[h] = W_CLEAR then
+          new_r1[h].kind := R_CLEAR;
+        else
+          new_r1[h].kind := R_READ;
+        endif;
+        walk_state[h] := W_BUSY;
+        walk_wait[h] := 0;
+      elsif install_go & install_half = h then
+        new_r1[h].valid := true;
+        new_r1[h].kind := R_INSTALL;
+        new_r1[h].row := install_q[0].row;
+        new_r1[h].slot := install_q[0].slot;
+        new_r1[h].ppn := install_q[0].ppn;
+      endif;
+      if wants_walk[h] & !take_walk[h] & walk_wait[h] < WALK_FORCE then
+        walk_wait[h] := walk_wait[h] + 1;
+      endif;
+      if !walk_needed_in(places, h) then
+        walk_wait[h] := 0;
+      endif;
+    endfor;
+    if install_go then
       pop_install();
-    endif;
-    if wants_walk & !take_walk & walk_wait < WALK_FORCE then
-      walk_wait := walk_wait + 1;
-    endif;
-    if !walk_needed_in(places) then
-      walk_wait := 0;
     endif;
     r1 := new_r1;
 
@@ -588,7 +682,7 @@ ruleset fill_in: 0..FILL_CHOICES; probe_in: 0..PROBE_CHOICES; evict_in: 0..PPAGE
         probe_head.op.vpn := (probe_in - 1) % VPAGES;
         probe_head.op.ppn := (probe_in - 1) / VPAGES;
       else
-        probe_head.op.vpn := 1;
+        probe_head.op.vpn := (CONFIG >= 2 ? probe_in : 1);
         probe_head.op.ppn := probe_in - 1;
       endif;
     endif;
@@ -603,11 +697,13 @@ ruleset fill_in: 0..FILL_CHOICES; probe_in: 0..PROBE_CHOICES; evict_in: 0..PPAGE
 endruleset;
 
 function buffer_matches(): boolean;
-var e: Ways;
+var e: Halves;
 begin
   e := merged();
-  for w: Way do
-    if !same_entry(e[w], reference[w]) then return false; endif;
+  for h: Half do
+    for w: Way do
+      if !same_entry(e[h][w], reference[h][w]) then return false; endif;
+    endfor;
   endfor;
   return true;
 end;
@@ -617,14 +713,15 @@ invariant "no lost write"
 
 invariant "remap entries point to live or swept slots"
   forall r: Row do
-    !remap[r].valid | reference[remap[r].slot].state != FREE
-    & reference[remap[r].slot].ppn = remap[r].ppn
+    !remap[r].valid | reference[remap[r].slot / WAYS][remap[r].slot % WAYS].state != FREE
+    & reference[remap[r].slot / WAYS][remap[r].slot % WAYS].ppn = remap[r].ppn
   endforall;
 
 function drained(): boolean;
 begin
   return !fill_head.valid & !probe_head.valid & !evict_head.valid & !s1.valid & !s2.valid
-    & wb_count = 0 & install_count = 0 & replay_count = 0 & !r1.valid & !r2.valid
+    & wb_count = 0 & install_count = 0 & replay_count = 0
+    & forall h: Half do !r1[h].valid & !r2[h].valid endforall
     & forall k: Place do !places[k].valid endforall;
 end;
 

@@ -304,9 +304,61 @@ class SynonymRemapUnit:
 
 # throughput
 
-def lookup_throughput(remap_banks, cycles, rng, latency=6,
-                      response_depth=8):
-    """Saturated lookup ports; each port issues its queue head in order."""
+REQUEST_DEPTH = 4
+RESPONSE_DEPTH = 8
+RESULT_CYCLES = 5
+MACRO_ROWS = 256
+WALK_FORCE = 64
+EVICTION = L2_PORTS.index("eviction")
+DONE = len(L2_PORTS)
+
+# bench workload run at RM_BANKS = 8 before the stacked rules, seed 1, 4,000 cycles
+BENCH_PROBES = 3421
+BENCH_SYNONYMS = 57
+BENCH_EVICTIONS = 1552
+BENCH_SWEEPS = 15
+
+
+@dataclass
+class Rules:
+    name: str
+    buffer_depth: int = 2
+    stacked_drains: bool = False
+    half_walker: bool = False
+    out_of_order: bool = False
+
+
+@dataclass
+class Workload:
+    probe_writes: float = BENCH_SYNONYMS / BENCH_PROBES
+    sweep_share: float = BENCH_SWEEPS / BENCH_EVICTIONS
+
+
+@dataclass
+class ReverseResult:
+    operations: float
+    evictions: float = 0.0
+    places_held: float = 0.0
+    credit_waits: float = 0.0
+    sweeps: int = 0
+    sweep_cycles: float = 0.0
+
+
+@dataclass
+class SweepPlace:
+    start: list
+    bank: int
+    half: int
+    cycle: int
+
+
+def lookup_throughput(remap_banks, cycles, rng, latency=6, response_depth=8,
+                      busy=None, stack=1, half_rng=None):
+    """Saturated lookup ports; each port issues its queue head in order.
+
+    A list given as busy gets, for every cycle, the mask of remap-bank halves
+    granted to a lookup (bit bank * stack + half).
+    """
     heads = [rng.randrange(remap_banks) for _ in range(LOOKUP_PORTS)]
     outstanding = [[] for _ in range(LOOKUP_PORTS)]
     pointer = [0] * remap_banks
@@ -322,6 +374,7 @@ def lookup_throughput(remap_banks, cycles, rng, latency=6,
             if len(outstanding[port]) < response_depth:
                 requests[heads[port]].append(port)
 
+        mask = 0
         for bank in range(remap_banks):
             ports = requests[bank]
             if not ports:
@@ -331,77 +384,274 @@ def lookup_throughput(remap_banks, cycles, rng, latency=6,
             outstanding[port].append(cycle + latency)
             heads[port] = rng.randrange(remap_banks)
             grants += 1
+            if busy is not None:
+                half = half_rng.randrange(stack) if stack > 1 else 0
+                mask |= 1 << (bank * stack + half)
+
+        if busy is not None:
+            busy.append(mask)
 
     return grants / cycles
 
 
-def reverse_throughput(rm_banks, cycles, rng, buffer_depth=2, writers=L2_PORTS):
+def reverse_throughput(rm_banks, cycles, rng, events, rules, writers=L2_PORTS,
+                       workload=None, busy=None, warmup=0):
     """Saturated fill, probe and eviction ports over the reverse-map banks.
 
-    Only the ports named in writers put an entry in the write buffer, but
-    every op needs a free slot as it leaves stage 2.
+    Every op needs a free buffer slot as it leaves stage 2, but only a
+    writing op leaves an entry. Without a workload, the ports named in
+    writers always write and nothing else does. With one, probes write at
+    the workload's synonym share, evictions start sweeps at its sweep share,
+    and the walker runs in the remap-bank slots that busy leaves idle.
     """
+    stack = 16 // rm_banks
     ports = len(L2_PORTS)
-    heads = [rng.randrange(rm_banks) for _ in range(ports)]
+    requesters = ports + 1 if workload else ports
+    depth = rules.buffer_depth
+    queue_depth = REQUEST_DEPTH if rules.out_of_order else 1
+    if workload:
+        write_share = (1.0, workload.probe_writes, 1.0)
+    else:
+        write_share = tuple(1.0 if name in writers else 0.0 for name in L2_PORTS)
+
+    arrivals = [0] * ports
+
+    def request(port):
+        bank = rng.randrange(rm_banks)
+        half = events.randrange(stack) if stack > 1 else 0
+        arrivals[port] += 1
+        return (bank, half, arrivals[port])
+
+    queues = [[request(port) for _ in range(queue_depth)] for port in range(ports)]
+    response_due = [{} for _ in range(ports)]
+    next_response = [1] * ports
+
     pointer = [0] * rm_banks
     stage1 = [None] * rm_banks
     stage2 = [None] * rm_banks
-    buffer = [0] * rm_banks
-    grants = 0
+    buffer = [[] for _ in range(rm_banks)]
 
-    for cycle in range(cycles):
+    # sweep places and walker
+    places = [None] * SWEEP_PLACES
+    evictions_in_flight = 0
+    eviction_credit = True
+    done_busy = False
+    if rules.half_walker:
+        units = (rm_banks // 2) * stack
+        unit_masks = [1 << unit for unit in range(units)]
+        rows = MACRO_ROWS
+    else:
+        units = rm_banks // 2
+        unit_masks = [((1 << stack) - 1) << (unit * stack) for unit in range(units)]
+        rows = MACRO_ROWS * stack
+    visits = [0] * units
+    waiting = [0] * units
+
+    grants = evictions = held = no_credit = sweeps = 0
+    sweep_cycles = []
+
+    for cycle in range(warmup + cycles):
+        measuring = cycle >= warmup
+
+        if rules.out_of_order:
+            for port in range(ports):
+                due = response_due[port]
+                while due.get(next_response[port], cycle + 1) <= cycle:
+                    del due[next_response[port]]
+                    next_response[port] += 1
+
+        # look-ahead credit of the crossbar
+        open_bank = [stage1[bank] is None or len(buffer[bank]) + (stage2[bank] is not None) < depth
+                     for bank in range(rm_banks)]
+
         requests = [[] for _ in range(rm_banks)]
+        choice = [0] * ports
         for port in range(ports):
-            requests[heads[port]].append(port)
+            if port == EVICTION and workload and not eviction_credit:
+                continue
+            queue = queues[port]
+            if rules.out_of_order:
+                # oldest request to an open bank, leaving a response slot for each older one
+                outstanding = len(response_due[port])
+                for index, (bank, _, _) in enumerate(queue):
+                    if open_bank[bank] and outstanding + index < RESPONSE_DEPTH:
+                        choice[port] = index
+                        requests[bank].append(port)
+                        break
+            else:
+                requests[queue[0][0]].append(port)
+
+        done_place = None
+        if workload and not done_busy:
+            for index, place in enumerate(places):
+                if place and all(visits[u] - place.start[u] >= rows for u in range(units)):
+                    done_place = index
+                    requests[place.bank].append(DONE)
+                    break
 
         granted = [None] * rm_banks
         for bank in range(rm_banks):
-            ports_here = requests[bank]
-            if not ports_here:
+            here = requests[bank]
+            if not here or not open_bank[bank]:
                 continue
-            # look-ahead credit of the crossbar
-            waiting = buffer[bank] + (stage2[bank] is not None)
-            if stage1[bank] is not None and waiting > buffer_depth - 1:
+            who = min(here, key=lambda p: (p - pointer[bank]) % requesters)
+            pointer[bank] = (who + 1) % requesters
+            if who == DONE:
+                granted[bank] = (DONE, True, places[done_place].half, done_place)
+                done_busy = True
                 continue
-            port = min(ports_here, key=lambda p: (p - pointer[bank]) % ports)
-            pointer[bank] = (port + 1) % ports
-            heads[port] = rng.randrange(rm_banks)
-            granted[bank] = L2_PORTS[port] in writers
-            grants += 1
+
+            _, half, arrival = queues[who].pop(choice[who])
+            queues[who].append(request(who))
+            share = write_share[who]
+            writes = share >= 1.0 or (share > 0.0 and events.random() < share)
+            granted[bank] = (who, writes, half, None)
+            if rules.out_of_order:
+                response_due[who][arrival] = cycle + RESULT_CYCLES
+            if who == EVICTION and workload:
+                evictions_in_flight += 1
+            if measuring:
+                grants += 1
+                evictions += who == EVICTION
 
         for bank in range(rm_banks):
-            if stage1[bank] is None and buffer[bank] > 0:
-                buffer[bank] -= 1
-            if stage2[bank] is not None:
-                if buffer[bank] == buffer_depth:
+            entries = buffer[bank]
+            read = stage1[bank]
+            if entries:
+                if rules.stacked_drains:
+                    # one drain per half, into a half that no read uses
+                    for half in range(stack):
+                        if (read is None or read[2] != half) and half in entries:
+                            entries.remove(half)
+                elif read is None:
+                    entries.pop(0)
+
+            leaving = stage2[bank]
+            if leaving is not None:
+                if len(entries) == depth:
                     raise RuntimeError("stage 2 op finds no free buffer slot")
-                buffer[bank] += stage2[bank]
-            stage2[bank] = stage1[bank]
+                who, writes, half, place = leaving
+                if writes:
+                    entries.append(half)
+                if who == EVICTION and workload:
+                    evictions_in_flight -= 1
+                    if writes and events.random() < workload.sweep_share:
+                        free = [k for k, p in enumerate(places) if p is None]
+                        if not free:
+                            raise RuntimeError("sweep started without a free place")
+                        places[free[0]] = SweepPlace(list(visits), bank, half, cycle)
+                        sweeps += measuring
+                elif who == DONE:
+                    if measuring:
+                        sweep_cycles.append(cycle - places[place].cycle)
+                    places[place] = None
+                    done_busy = False
+
+            stage2[bank] = read
             stage1[bank] = granted[bank]
 
-    return grants / cycles
+        if not workload:
+            continue
+
+        # walker, in slots that no lookup uses, forced after WALK_FORCE cycles
+        live = [p for p in places if p]
+        mask = busy[cycle]
+        for unit in range(units):
+            if not any(visits[unit] - p.start[unit] < rows for p in live):
+                waiting[unit] = 0
+            elif not mask & unit_masks[unit] or waiting[unit] == WALK_FORCE:
+                visits[unit] += 1
+                waiting[unit] = 0
+            else:
+                waiting[unit] += 1
+
+        # the eviction credit is registered
+        free_places = sum(p is None for p in places)
+        eviction_credit = free_places > evictions_in_flight
+        if measuring:
+            held += len(live)
+            no_credit += not eviction_credit
+
+    return ReverseResult(
+        operations=grants / cycles,
+        evictions=evictions / cycles,
+        places_held=held / cycles,
+        credit_waits=no_credit / cycles,
+        sweeps=sweeps,
+        sweep_cycles=sum(sweep_cycles) / len(sweep_cycles) if sweep_cycles else 0.0,
+    )
+
+
+SATURATED_CASES = (
+    (2, L2_PORTS),
+    (2, ("fill", "eviction")),
+    (2, ("fill",)),
+    (1, L2_PORTS),
+)
+
+RULE_SETS = (
+    Rules("planned"),
+    Rules("+ stacked drains", stacked_drains=True),
+    Rules("+ per-half walker", stacked_drains=True, half_walker=True),
+    Rules("+ third buffer entry", 3, stacked_drains=True, half_walker=True),
+    Rules("+ out-of-order issue", stacked_drains=True, half_walker=True, out_of_order=True),
+    Rules("per-half walker only", half_walker=True),
+    Rules("walker, third entry", 3, half_walker=True),
+)
+
+
+def saturated_table(cycles, seed):
+    print(f"{'RM_BANKS':>8} {'write buffer':>12} {'writing ops':>16} {'lookups/cycle':>14} {'RM ops/cycle':>13}")
+    for rm_banks in (16, 8):
+        for depth, writers in SATURATED_CASES:
+            rng = random.Random(seed)
+            events = random.Random(f"{seed} events")
+            lookups = lookup_throughput(rm_banks // 2, cycles, rng)
+            result = reverse_throughput(rm_banks, cycles, rng, events, Rules("", depth), writers)
+            names = "all" if writers == L2_PORTS else ", ".join(writers)
+            print(f"{rm_banks:>8} {depth:>12} {names:>16} {lookups:>14.3f} {result.operations:>13.3f}")
+
+
+def derivative_table(cycles, seed, warmup):
+    print(f"{'RM_BANKS':>8} {'rules':>22} {'lookups':>8} {'all write':>10} {'workload':>9}"
+          f" {'evictions':>10} {'places':>7} {'no credit':>10} {'sweeps':>7} {'sweep cycles':>13}")
+    for rm_banks in (8, 16):
+        stack = 16 // rm_banks
+        busy = []
+        lookup_throughput(rm_banks // 2, warmup + cycles, random.Random(seed), busy=busy,
+                          stack=stack, half_rng=random.Random(f"{seed} halves"))
+        seen = {}
+        for rules in RULE_SETS:
+            # stacked rules and the third entry exist only at 8 banks
+            if rm_banks == 16:
+                rules = Rules(rules.name, out_of_order=rules.out_of_order)
+            key = (rules.buffer_depth, rules.stacked_drains, rules.half_walker, rules.out_of_order)
+            if key not in seen:
+                rng = random.Random(seed)
+                events = random.Random(f"{seed} events")
+                lookups = lookup_throughput(rm_banks // 2, cycles, rng)
+                saturated = reverse_throughput(rm_banks, cycles, rng, events, rules)
+                rng = random.Random(seed)
+                events = random.Random(f"{seed} events")
+                loaded = reverse_throughput(rm_banks, cycles, rng, events, rules,
+                                            workload=Workload(), busy=busy, warmup=warmup)
+                seen[key] = (lookups, saturated, loaded)
+            lookups, saturated, loaded = seen[key]
+            print(f"{rm_banks:>8} {rules.name:>22} {lookups:>8.3f} {saturated.operations:>10.3f}"
+                  f" {loaded.operations:>9.3f} {loaded.evictions:>10.3f} {loaded.places_held:>7.2f}"
+                  f" {loaded.credit_waits:>10.3f} {loaded.sweeps:>7} {loaded.sweep_cycles:>13.0f}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="SRU throughput on uniformly random pages")
     parser.add_argument("--cycles", type=int, default=50000)
+    parser.add_argument("--warmup", type=int, default=5000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    cases = (
-        (2, L2_PORTS),
-        (2, ("fill", "eviction")),
-        (2, ("fill",)),
-        (1, L2_PORTS),
-    )
-    print(f"{'RM_BANKS':>8} {'write buffer':>12} {'writing ops':>16} {'lookups/cycle':>14} {'RM ops/cycle':>13}")
-    for rm_banks in (16, 8):
-        for depth, writers in cases:
-            rng = random.Random(args.seed)
-            lookups = lookup_throughput(rm_banks // 2, args.cycles, rng)
-            operations = reverse_throughput(rm_banks, args.cycles, rng, depth, writers)
-            names = "all" if writers == L2_PORTS else ", ".join(writers)
-            print(f"{rm_banks:>8} {depth:>12} {names:>16} {lookups:>14.3f} {operations:>13.3f}")
+    saturated_table(args.cycles, args.seed)
+    print()
+    derivative_table(args.cycles, args.seed, args.warmup)
 
 
 if __name__ == "__main__":
