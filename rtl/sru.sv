@@ -201,10 +201,10 @@ module sru
   logic install_ready;
   install_t install;
   sweep_place_t [SWEEP_PLACES-1:0] sweep_places;
-  logic [REMAP_BANKS-1:0] walk_req;
-  logic [REMAP_BANKS-1:0] walk_force;
-  logic [REMAP_BANKS-1:0][REMAP_ROW_BITS-1:0] walk_row;
-  logic [REMAP_BANKS-1:0] walk_done;
+  logic [WALKERS-1:0] walk_req;
+  logic [WALKERS-1:0] walk_force;
+  logic [WALKERS-1:0][WALK_ROW_BITS-1:0] walk_row;
+  logic [WALKERS-1:0] walk_done;
 
   sru_lookup_xbar u_lookup_xbar (
     .clk(clk),

@@ -18,10 +18,10 @@ module sru_lookup_xbar
   input  install_t install,
 
   input  sweep_place_t [SWEEP_PLACES-1:0] sweep_places,
-  input  logic [REMAP_BANKS-1:0] walk_req,
-  input  logic [REMAP_BANKS-1:0] walk_force,
-  input  logic [REMAP_BANKS-1:0][REMAP_ROW_BITS-1:0] walk_row,
-  output logic [REMAP_BANKS-1:0] walk_done,
+  input  logic [WALKERS-1:0] walk_req,
+  input  logic [WALKERS-1:0] walk_force,
+  input  logic [WALKERS-1:0][WALK_ROW_BITS-1:0] walk_row,
+  output logic [WALKERS-1:0] walk_done,
 
   input  logic init_active,
   input  logic [ROW_BITS-1:0] init_row,
@@ -44,34 +44,41 @@ module sru_lookup_xbar
   logic [REMAP_ROW_BITS-1:0] install_row;
 
   // A walker that has waited 64 cycles for a slot goes ahead of an install
-  // to its bank, which then waits a cycle in the install queue.
-  logic [REMAP_BANKS-1:0] walk_want;
-  logic [REMAP_BANKS-1:0] walk_first;
+  // to its macro, which then waits a cycle in the install queue.
+  logic [WALKERS-1:0] walk_want;
+  logic [WALKERS-1:0] walk_first;
+  logic install_walker_first;
 
   assign walk_first = walk_force & walk_want;
   assign wipe_now = init_active || flush_active;
-  assign install_ready = !rst && !init_active && !walk_first[install_bank];
+  assign install_ready = !rst && !init_active && !install_walker_first;
   assign install_take = install_valid && install_ready && !flush_active;
   assign install_flushed = install_valid && install_ready && flush_active;
   assign install_bank = remap_bank_of(install.asid, install.vpn);
   assign install_row = remap_row_of(install.asid, install.vpn);
 
+  if (STACK == 1) begin : gen_install_single
+    assign install_walker_first = walk_first[install_bank];
+  end else begin : gen_install_stacked
+    assign install_walker_first = walk_first[{install_bank, install_row[REMAP_ROW_BITS-1]}];
+  end
+
   // per-bank arbitration
 
   logic [REMAP_BANKS-1:0][LOOKUP_PORTS-1:0] grant_lookup_next;
   logic [REMAP_BANKS-1:0] grant_install_next;
-  logic [REMAP_BANKS-1:0] grant_walk_next;
+  logic [WALKERS-1:0] grant_walk_next;
   logic [REMAP_BANKS-1:0][PORT_BITS-1:0] round_robin;
 
   for (genvar b = 0; b < REMAP_BANKS; b++) begin : gen_arbiter
     logic install_here;
     logic force_here;
     logic [LOOKUP_PORTS-1:0] lookup_here;
+    logic [LOOKUP_PORTS-1:0] lookup_open;
     logic [LOOKUP_PORTS-1:0] pick;
     logic [PORT_BITS-1:0] pick_port;
 
     assign install_here = install_take && install_bank == REMAP_BANK_BITS'(b);
-    assign force_here = walk_force[b] && walk_want[b];
 
     for (genvar p = 0; p < LOOKUP_PORTS; p++) begin : gen_request
       assign lookup_here[p] = issue_valid[p] && issue_bank[p] == REMAP_BANK_BITS'(b);
@@ -84,7 +91,7 @@ module sru_lookup_xbar
       pick_port = round_robin[b];
       for (int k = LOOKUP_PORTS - 1; k >= 0; k--) begin
         port = round_robin[b] + PORT_BITS'(k);
-        if (lookup_here[port]) begin
+        if (lookup_open[port]) begin
           pick = '0;
           pick[port] = 1'b1;
           pick_port = port;
@@ -94,7 +101,34 @@ module sru_lookup_xbar
 
     assign grant_install_next[b] = !wipe_now && install_here;
     assign grant_lookup_next[b] = {LOOKUP_PORTS{!wipe_now && !install_here && !force_here}} & pick;
-    assign grant_walk_next[b] = !wipe_now && !install_here && walk_want[b] && (walk_force[b] || lookup_here == '0);
+
+    if (STACK == 1) begin : gen_single
+      assign force_here = walk_force[b] && walk_want[b];
+      assign lookup_open = lookup_here;
+      assign grant_walk_next[b] = !wipe_now && !install_here && walk_want[b] && (walk_force[b] || lookup_here == '0);
+    end else begin : gen_stacked
+      // A forced walker holds back only the lookups to its own half. Each
+      // walker takes its half whenever no lookup or install is granted there.
+      logic [STACK-1:0] force_half;
+      logic [STACK-1:0] used_half;
+      logic install_half;
+      logic [LOOKUP_PORTS-1:0] lookup_half;
+
+      assign install_half = install_row[REMAP_ROW_BITS-1];
+
+      for (genvar p = 0; p < LOOKUP_PORTS; p++) begin : gen_port
+        assign lookup_half[p] = issue_row[p][REMAP_ROW_BITS-1];
+        assign lookup_open[p] = lookup_here[p] && !force_half[lookup_half[p]];
+      end
+
+      assign force_here = 1'b0;
+
+      for (genvar h = 0; h < STACK; h++) begin : gen_half
+        assign force_half[h] = walk_force[b*STACK + h] && walk_want[b*STACK + h];
+        assign used_half[h] = install_here ? install_half == 1'(h) : |(pick & ~(lookup_half ^ {LOOKUP_PORTS{1'(h)}}));
+        assign grant_walk_next[b*STACK + h] = !wipe_now && walk_want[b*STACK + h] && !used_half[h];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -116,7 +150,7 @@ module sru_lookup_xbar
 
   logic [REMAP_BANKS-1:0][LOOKUP_PORTS-1:0] grant_lookup;
   logic [REMAP_BANKS-1:0] grant_install;
-  logic [REMAP_BANKS-1:0] grant_walk;
+  logic [WALKERS-1:0] grant_walk;
   logic wipe;
   logic [REMAP_ROW_BITS-1:0] wipe_row;
 
@@ -214,7 +248,7 @@ module sru_lookup_xbar
       .wipe_row(wipe_row),
       .grant_lookup(grant_lookup[b]),
       .grant_install(grant_install[b]),
-      .grant_walk(grant_walk[b]),
+      .grant_walk(grant_walk[b*STACK +: STACK]),
       .lookup_bus(lookup_bus),
       .lookup_bus_row(lookup_bus_row),
       .install_bus(install_bus),
@@ -223,10 +257,10 @@ module sru_lookup_xbar
       .sweep_places(sweep_places),
       .synonym_enable(synonym_enable),
       .flush_active(flush_active),
-      .walk_req(walk_req[b]),
-      .walk_row(walk_row[b]),
-      .walk_want(walk_want[b]),
-      .walk_done(walk_done[b]),
+      .walk_req(walk_req[b*STACK +: STACK]),
+      .walk_row(walk_row[b*STACK +: STACK]),
+      .walk_want(walk_want[b*STACK +: STACK]),
+      .walk_done(walk_done[b*STACK +: STACK]),
       .result_valid(bank_result_valid[b]),
       .result(bank_result[b])
     );

@@ -20,6 +20,19 @@ package sru_pkg;
   parameter int SWEEP_PLACES = 8;
   parameter int WALK_FORCE_CYCLES = 64;
 
+  // one walker for each macro of a remap bank
+  parameter int WALKERS = REMAP_BANKS * STACK;
+  parameter int WALK_ROW_BITS = REMAP_ROW_BITS - $clog2(STACK);
+
+  // Reverse-map write-buffer entries. A third entry is built only with
+  // stacked macros, where a build may set SRU_WB_ENTRIES to 2 or 3.
+`ifdef SRU_WB_ENTRIES
+  parameter int WB_ENTRIES = STACK == 2 ? `SRU_WB_ENTRIES : 2;
+`else
+  parameter int WB_ENTRIES = 2;
+`endif
+  parameter int WB_COUNT_W = $clog2(WB_ENTRIES + 1);
+
   // address formats
   parameter int ASID_W = 16;
   parameter int VPN_W = 36;

@@ -9,7 +9,7 @@ module sru_remap_bank
   input  logic [REMAP_ROW_BITS-1:0] wipe_row,
   input  logic [LOOKUP_PORTS-1:0] grant_lookup,
   input  logic grant_install,
-  input  logic grant_walk,
+  input  logic [STACK-1:0] grant_walk,
   input  lookup_req_t [LOOKUP_PORTS-1:0] lookup_bus,
   input  logic [LOOKUP_PORTS-1:0][REMAP_ROW_BITS-1:0] lookup_bus_row,
   input  install_t install_bus,
@@ -20,10 +20,10 @@ module sru_remap_bank
   input  logic synonym_enable,
   input  logic flush_active,
 
-  input  logic walk_req,
-  input  logic [REMAP_ROW_BITS-1:0] walk_row,
-  output logic walk_want,
-  output logic walk_done,
+  input  logic [STACK-1:0] walk_req,
+  input  logic [STACK-1:0][WALK_ROW_BITS-1:0] walk_row,
+  output logic [STACK-1:0] walk_want,
+  output logic [STACK-1:0] walk_done,
 
   output logic [LOOKUP_PORTS-1:0] result_valid,
   output lookup_rsp_t result
@@ -33,8 +33,15 @@ module sru_remap_bank
   localparam int REQ_W = $bits(lookup_req_t);
   localparam int ROW_W = REMAP_ROW_BITS;
 
-  // walker state
+  // walker state, for a bank of one macro
 
+  logic walker_grant;
+  logic walker_req;
+  logic [ROW_W-1:0] walker_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic walker_want;
+  logic walker_done;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic clearing;
   logic clear_dirty;
   logic [ROW_W-1:0] clear_row;
@@ -69,9 +76,9 @@ module sru_remap_bank
   assign lookup_request = lookup_req_t'(lookup_select);
   assign lookup_read = |grant_lookup;
   assign install_write = grant_install && install_keep;
-  assign visit_read = grant_walk && !clearing;
-  assign clear_write = grant_walk && clearing && !clear_dirty;
-  assign visit_row = (s2_visit || s3_visit || done_pending) ? issue_row : walk_row;
+  assign visit_read = walker_grant && !clearing;
+  assign clear_write = walker_grant && clearing && !clear_dirty;
+  assign visit_row = (s2_visit || s3_visit || done_pending) ? issue_row : walker_row;
 
   assign install_entry.valid = 1'b1;
   assign install_entry.asid = install_bus.asid;
@@ -82,13 +89,19 @@ module sru_remap_bank
 
   // macro
 
-  logic sram_enable;
-  logic sram_write;
   logic [ROW_W-1:0] sram_row;
   logic [SRAM_WIDTH-1:0] sram_write_data;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic sram_enable;
+  logic sram_write;
   logic [SRAM_WIDTH-1:0] sram_read_data;
+  logic [STACK-1:0][SRAM_WIDTH-1:0] macro_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [STACK-1:0] macro_enable;
+  logic [STACK-1:0] macro_write;
+  logic [STACK-1:0][7:0] macro_row;
+  logic [STACK-1:0][SRAM_WIDTH-1:0] macro_write_data;
+  logic [STACK-1:0] macro_select;
 
   assign sram_enable = wipe || lookup_read || install_write || visit_read || clear_write;
   assign sram_write = wipe || install_write || clear_write;
@@ -96,17 +109,19 @@ module sru_remap_bank
                   | lookup_row_select
                   | ({ROW_W{grant_install}} & install_bus_row)
                   | ({ROW_W{visit_read}} & visit_row)
-                  | ({ROW_W{grant_walk && clearing}} & clear_row);
+                  | ({ROW_W{walker_grant && clearing}} & clear_row);
   // the drop check gates only the enable, to keep it off the data fanout
   assign sram_write_data = {SRAM_WIDTH{grant_install}} & SRAM_WIDTH'(install_entry);
 
   sru_sram #(.ROWS(MACRO_ROWS * STACK)) u_sram (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(sram_enable),
-    .write(sram_write),
-    .row(sram_row),
-    .write_data(sram_write_data),
+    .enable(macro_enable),
+    .write(macro_write),
+    .row(macro_row),
+    .write_data(macro_write_data),
+    .read_select(macro_select),
+    .macro_read_data(macro_read_data),
     .read_data(sram_read_data)
   );
 
@@ -115,6 +130,7 @@ module sru_remap_bank
   logic [LOOKUP_PORTS-1:0] s2_lookup;
   lookup_req_t s2_request;
   logic [ROW_W-1:0] s2_row;
+  logic s2_enable;
   logic s2_clk;
 
   always_ff @(posedge clk) begin
@@ -129,7 +145,7 @@ module sru_remap_bank
 
   sru_clock_gate u_s2_gate (
     .clk(clk),
-    .enable(lookup_read || visit_read),
+    .enable(s2_enable),
     .rst(rst),
     .scan_en(scan_en),
     .gated_clk(s2_clk)
@@ -195,6 +211,7 @@ module sru_remap_bank
   logic [ROW_W-1:0] s3_row;
   logic s3_entry_valid;
   rm_slot_t s3_slot;
+  logic s3_enable;
   logic s3_clk;
 
   always_ff @(posedge clk) begin
@@ -209,7 +226,7 @@ module sru_remap_bank
 
   sru_clock_gate u_s3_gate (
     .clk(clk),
-    .enable(s2_visit),
+    .enable(s3_enable),
     .rst(rst),
     .scan_en(scan_en),
     .gated_clk(s3_clk)
@@ -237,13 +254,13 @@ module sru_remap_bank
     end
   end
 
-  assign visit_current = s3_visit && !s3_dirty && walk_req && s3_row == walk_row;
+  assign visit_current = s3_visit && !s3_dirty && walker_req && s3_row == walker_row;
   assign visit_clean = visit_current && !(s3_entry_valid && s3_swept);
   assign visit_found = visit_current && s3_entry_valid && s3_swept;
   assign walk_kill = s3_visit && !visit_clean;
 
-  assign walk_done = visit_clean || (done_pending && walk_req && done_row == walk_row);
-  assign walk_want = walk_req && !(clearing && grant_walk);
+  assign walker_done = visit_clean || (done_pending && walker_req && done_row == walker_row);
+  assign walker_want = walker_req && !(clearing && walker_grant);
 
   // walker clear and row pointer
 
@@ -264,7 +281,7 @@ module sru_remap_bank
         clearing <= 1'b1;
         clear_dirty <= clear_hit_now;
         clear_row <= s3_row;
-      end else if (clearing && (grant_walk || !walk_req)) begin
+      end else if (clearing && (walker_grant || !walker_req)) begin
         clearing <= 1'b0;
         clear_dirty <= 1'b0;
       end else if (clearing && clear_hit_now) begin
@@ -282,8 +299,200 @@ module sru_remap_bank
     end
   end
 
+  // macro hookup
+
+  if (STACK == 1) begin : gen_single
+    assign s2_enable = lookup_read || visit_read;
+    assign s3_enable = s2_visit;
+    assign walker_grant = grant_walk[0];
+    assign walker_req = walk_req[0];
+    assign walker_row = walk_row[0];
+    assign walk_want[0] = walker_want;
+    assign walk_done[0] = walker_done;
+
+    assign macro_enable[0] = sram_enable;
+    assign macro_write[0] = sram_write;
+    assign macro_row[0] = sram_row;
+    assign macro_write_data[0] = sram_write_data;
+    assign macro_select[0] = 1'b1;
+
+    one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({wipe, lookup_read, grant_install, grant_walk}));
+  end else begin : gen_stacked
+    // Row bit 8 picks the macro. Each half has its own walker, which reads
+    // or clears its half in any cycle that no lookup, install or wipe uses
+    // it and checks the entry read from that half against the sweep places.
+    // The walker above is unused here.
+    localparam int HALF = ROW_W - 1;
+
+    logic lookup_half;
+    logic install_half;
+    logic wipe_half;
+    logic [STACK-1:0] walk_reads;
+    logic [STACK-1:0] walk_checks;
+
+    assign lookup_half = lookup_row_select[HALF];
+    assign install_half = install_bus_row[HALF];
+    assign wipe_half = wipe_row[HALF];
+    assign s2_enable = lookup_read || |walk_reads;
+    assign s3_enable = |walk_checks;
+    assign walker_grant = 1'b0;
+    assign walker_req = 1'b0;
+    assign walker_row = '0;
+
+    for (genvar h = 0; h < STACK; h++) begin : gen_half
+      logic wipe_here;
+      logic lookup_here;
+      logic install_here;
+      logic install_kept;
+
+      assign wipe_here = wipe && wipe_half == 1'(h);
+      assign lookup_here = lookup_read && lookup_half == 1'(h);
+      assign install_here = grant_install && install_half == 1'(h);
+      assign install_kept = install_write && install_half == 1'(h);
+
+      // walker state
+
+      logic walk_clearing;
+      logic walk_clear_dirty;
+      logic [7:0] walk_clear_row;
+      logic [7:0] walk_issue_row;
+      logic walk_done_pending;
+      logic [7:0] walk_done_row;
+      logic walk_s2;
+      logic walk_s3;
+      logic walk_stop;
+      logic walk_read;
+      logic walk_clear;
+      logic [7:0] walk_visit_row;
+
+      assign walk_read = grant_walk[h] && !walk_clearing;
+      assign walk_reads[h] = walk_read;
+      assign walk_checks[h] = walk_s2;
+      assign walk_clear = grant_walk[h] && walk_clearing && !walk_clear_dirty;
+      assign walk_visit_row = (walk_s2 || walk_s3 || walk_done_pending) ? walk_issue_row : walk_row[h];
+
+      // macro of this half
+
+      assign macro_enable[h] = wipe_here || lookup_here || install_kept || walk_read || walk_clear;
+      assign macro_write[h] = wipe_here || install_kept || walk_clear;
+      assign macro_row[h] = ({8{wipe_here}} & wipe_row[7:0])
+                          | ({8{lookup_here}} & lookup_row_select[7:0])
+                          | ({8{install_here}} & install_bus_row[7:0])
+                          | ({8{walk_read}} & walk_visit_row)
+                          | ({8{grant_walk[h] && walk_clearing}} & walk_clear_row);
+      assign macro_write_data[h] = {SRAM_WIDTH{install_half == 1'(h)}} & sram_write_data;
+      assign macro_select[h] = lookup_half == 1'(h);
+
+      // walker read and check registers
+
+      logic [7:0] walk_s2_row;
+      logic walk_s3_dirty;
+      logic [7:0] walk_s3_row;
+      logic walk_s3_valid;
+      rm_slot_t walk_s3_slot;
+      /* verilator lint_off UNUSEDSIGNAL */
+      remap_entry_t walk_entry;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign walk_entry = remap_entry_t'(macro_read_data[h][ENTRY_W-1:0]);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          walk_s2 <= 1'b0;
+          walk_s3 <= 1'b0;
+          walk_s3_dirty <= 1'b0;
+        end else begin
+          walk_s2 <= walk_read && !walk_stop;
+          walk_s3 <= walk_s2 && !walk_stop;
+          walk_s3_dirty <= install_write && install_bus_row == {1'(h), walk_s2_row};
+        end
+      end
+
+      // the bank's stage 2 and check gates clock these, and a row or entry
+      // loaded in another half's cycle is never used
+      always_ff @(posedge s2_clk) begin
+        walk_s2_row <= walk_visit_row;
+      end
+
+      always_ff @(posedge s3_clk) begin
+        walk_s3_row <= walk_s2_row;
+        walk_s3_valid <= walk_entry.valid;
+        walk_s3_slot <= walk_entry.slot;
+      end
+
+      // check against the places valid now, as for a single macro
+
+      logic walk_swept;
+      logic walk_current;
+      logic walk_clean;
+      logic walk_found;
+      logic walk_clear_hit;
+
+      always_comb begin
+        walk_swept = 1'b0;
+        for (int i = 0; i < SWEEP_PLACES; i++) begin
+          walk_swept = walk_swept || (sweep_places[i].valid && sweep_places[i].slot == walk_s3_slot);
+        end
+      end
+
+      assign walk_current = walk_s3 && !walk_s3_dirty && walk_req[h] && walk_s3_row == walk_row[h];
+      assign walk_clean = walk_current && !(walk_s3_valid && walk_swept);
+      assign walk_found = walk_current && walk_s3_valid && walk_swept;
+      assign walk_stop = walk_s3 && !walk_clean;
+
+      assign walk_done[h] = walk_clean || (walk_done_pending && walk_req[h] && walk_done_row == walk_row[h]);
+      assign walk_want[h] = walk_req[h] && !(walk_clearing && grant_walk[h]);
+
+      // clear and row pointer
+
+      // both row compares are made ahead of the late sweep-set match
+      logic walk_s3_hit;
+      logic walk_clear_row_hit;
+
+      assign walk_s3_hit = install_write && install_bus_row == {1'(h), walk_s3_row};
+      assign walk_clear_row_hit = install_write && install_bus_row == {1'(h), walk_clear_row};
+      assign walk_clear_hit = walk_found ? walk_s3_hit : walk_clear_row_hit;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          walk_clearing <= 1'b0;
+          walk_clear_dirty <= 1'b0;
+          walk_clear_row <= '0;
+          walk_issue_row <= '0;
+          walk_done_pending <= 1'b0;
+          walk_done_row <= '0;
+        end else begin
+          if (walk_found) begin
+            walk_clearing <= 1'b1;
+            walk_clear_dirty <= walk_clear_hit;
+            walk_clear_row <= walk_s3_row;
+          end else if (walk_clearing && (grant_walk[h] || !walk_req[h])) begin
+            walk_clearing <= 1'b0;
+            walk_clear_dirty <= 1'b0;
+          end else if (walk_clearing && walk_clear_hit) begin
+            walk_clear_dirty <= 1'b1;
+          end
+          if (walk_read) begin
+            walk_issue_row <= walk_visit_row + 1'b1;
+          end else if (walk_clear) begin
+            walk_issue_row <= walk_clear_row + 1'b1;
+          end
+          walk_done_pending <= walk_clear;
+          if (walk_clear) begin
+            walk_done_row <= walk_clear_row;
+          end
+        end
+      end
+
+      // at most one requester a cycle for each single-port half
+      one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({wipe_here, lookup_here, install_here, walk_read, walk_clear}));
+    end
+
+    one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({wipe, lookup_read, grant_install}));
+    no_walk_in_wipe: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wipe && |grant_walk));
+  end
+
   // rst reads unknown until rst_n first falls, so the checks wait for a known low
-  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({wipe, lookup_read, grant_install, grant_walk}));
   one_lookup: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant_lookup));
 
 endmodule

@@ -18,7 +18,7 @@ module sru_rm_bank
   input  rm_slot_t done_bus,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic [1:0] buffer_count,
+  output logic [WB_COUNT_W-1:0] buffer_count,
 
   output logic fill_result_valid,
   output fill_rsp_t fill_result,
@@ -40,7 +40,8 @@ module sru_rm_bank
   localparam int DONE = 3;
   localparam int ENTRY_W = $bits(rm_entry_t);
   localparam int BANK_W = RM_BANK_BITS;
-  localparam int READ = 2;
+  localparam int ENTRIES = WB_ENTRIES;
+  localparam int READ = ENTRIES;
   localparam int SLICES = 4;
   localparam int SLICE_W = (ENTRY_W + SLICES - 1) / SLICES;
 
@@ -109,77 +110,71 @@ module sru_rm_bank
     end
   end
 
-  // write buffer, two slots used as a ring, head is the oldest
+  // write buffer
+  // With one macro a way, two slots are used as a ring and the head is the
+  // oldest. With stacked macros each slot has a valid bit and an age, and
+  // each half drains its own oldest entry.
 
-  logic [1:0][ROW_BITS-1:0] buffer_row;
-  logic [1:0] buffer_way;
-  rm_entry_t [1:0] buffer_data;
-  logic [1:0] buffer_clear;
-  rm_entry_t [1:0] buffer_entry;
+  logic [ENTRIES-1:0][ROW_BITS-1:0] buffer_row;
+  logic [ENTRIES-1:0] buffer_way;
+  rm_entry_t [ENTRIES-1:0] buffer_data;
+  logic [ENTRIES-1:0] buffer_clear;
+  rm_entry_t [ENTRIES-1:0] buffer_entry;
   logic buffer_head;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SLICES-1:0] drain_head;
-  logic buffer_tail;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic drain;
-
-  assign buffer_tail = buffer_head ^ buffer_count[0];
-  assign drain = !init_active && !s1_valid && buffer_count != 2'd0;
+  logic [WB_COUNT_W-1:0] drain_count;
 
   // An entry that is written back as FREE is stored with a clear flag and
   // reads as zero, which keeps the late clear off the wide data inputs.
-  assign buffer_entry[0] = buffer_clear[0] ? '0 : buffer_data[0];
-  assign buffer_entry[1] = buffer_clear[1] ? '0 : buffer_data[1];
-
-  // way macros
-
-  logic [1:0] way_enable;
-  logic way_write;
-  logic [ROW_BITS-1:0] way_row;
-  logic [SRAM_WIDTH-1:0] way_write_data;
-  logic [1:0][SRAM_WIDTH-1:0] way_read_data;
-
-  assign way_write = init_active || !s1_valid;
-  assign way_row = init_active ? init_row : (s1_valid ? s1_row : buffer_row[buffer_head]);
-
-  // the drained entry is picked by its own copies of the head
-  logic [SLICES*SLICE_W-1:0] drain_bits;
-
-  for (genvar c = 0; c < SLICES; c++) begin : gen_drain
-    logic [1:0][SLICE_W-1:0] slot_slice;
-
-    assign slot_slice[0] = SLICE_W'((SLICES*SLICE_W)'(buffer_entry[0]) >> (c*SLICE_W));
-    assign slot_slice[1] = SLICE_W'((SLICES*SLICE_W)'(buffer_entry[1]) >> (c*SLICE_W));
-    assign drain_bits[c*SLICE_W +: SLICE_W] = slot_slice[drain_head[c]];
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_entry
+    assign buffer_entry[k] = buffer_clear[k] ? '0 : buffer_data[k];
   end
 
-  assign way_write_data = init_active ? '0 : SRAM_WIDTH'(drain_bits[ENTRY_W-1:0]);
-  assign way_enable[0] = init_active || s1_valid || (drain && !buffer_way[buffer_head]);
-  assign way_enable[1] = init_active || s1_valid || (drain && buffer_way[buffer_head]);
+  // way macros, driven per stack half below
+
+  logic [1:0][SRAM_WIDTH-1:0] way_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][STACK-1:0][SRAM_WIDTH-1:0] macro_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][STACK-1:0] macro_enable;
+  logic [STACK-1:0] macro_write;
+  logic [STACK-1:0][7:0] macro_row;
+  logic [STACK-1:0][SRAM_WIDTH-1:0] macro_write_data;
+  logic [STACK-1:0] macro_select;
 
   sru_sram #(.ROWS(MACRO_ROWS * STACK)) u_way0 (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(way_enable[0]),
-    .write(way_write),
-    .row(way_row),
-    .write_data(way_write_data),
+    .enable(macro_enable[0]),
+    .write(macro_write),
+    .row(macro_row),
+    .write_data(macro_write_data),
+    .read_select(macro_select),
+    .macro_read_data(macro_read_data[0]),
     .read_data(way_read_data[0])
   );
 
   sru_sram #(.ROWS(MACRO_ROWS * STACK)) u_way1 (
     .clk(clk),
     .scan_en(scan_en),
-    .enable(way_enable[1]),
-    .write(way_write),
-    .row(way_row),
-    .write_data(way_write_data),
+    .enable(macro_enable[1]),
+    .write(macro_write),
+    .row(macro_row),
+    .write_data(macro_write_data),
+    .read_select(macro_select),
+    .macro_read_data(macro_read_data[1]),
     .read_data(way_read_data[1])
   );
 
   // bypass source, chosen one cycle ahead
   // The granted row is compared in stage 1 with the buffer as it will stand
   // at the next edge, including the entry that stage 2 pushes at that edge
-  // into the tail slot. No drain happens in a cycle with a grant, so the
-  // head does not move. The youngest matching entry wins. Each way keeps
+  // into the tail slot. With one macro a way no drain happens in a cycle
+  // with a grant, so the head does not move. The youngest matching entry
+  // wins. Each way keeps
   // one copy of its one-hot source select per slice of the entry, one for
   // the flags, one for the written leading page and one for the result's,
   // to keep the fan-out of each register and of each match net low.
@@ -187,36 +182,17 @@ module sru_rm_bank
   logic push;
   logic write_way;
   logic new_row_match;
-  logic [1:0] buffer_row_match;
-  logic [1:0][2:0] source_next;
-  logic [1:0][SLICES+2:0][2:0] source;
+  logic [ENTRIES-1:0] buffer_row_match;
+  logic [1:0][ENTRIES:0] source_next;
+  logic [1:0][SLICES+2:0][ENTRIES:0] source;
 
   assign new_row_match = s2_row == s1_row;
-  assign buffer_row_match[0] = buffer_row[0] == s1_row;
-  assign buffer_row_match[1] = buffer_row[1] == s1_row;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_row_match
+    assign buffer_row_match[k] = buffer_row[k] == s1_row;
+  end
 
   for (genvar w = 0; w < 2; w++) begin : gen_source
-    logic new_hit;
-    logic young_hit;
-    logic old_hit;
-
-    assign new_hit = push && new_row_match && write_way == 1'(w);
-    assign young_hit = buffer_count == 2'd2 && buffer_row_match[!buffer_head] && buffer_way[!buffer_head] == 1'(w);
-    assign old_hit = buffer_count != 2'd0 && buffer_row_match[buffer_head] && buffer_way[buffer_head] == 1'(w);
-
-    always_comb begin
-      source_next[w] = '0;
-      if (new_hit) begin
-        source_next[w][2'(buffer_tail)] = 1'b1;
-      end else if (young_hit) begin
-        source_next[w][2'(!buffer_head)] = 1'b1;
-      end else if (old_hit) begin
-        source_next[w][2'(buffer_head)] = 1'b1;
-      end else begin
-        source_next[w][READ] = 1'b1;
-      end
-    end
-
     always_ff @(posedge s2_clk) begin
       if (s1_valid) begin
         for (int c = 0; c <= SLICES + 2; c++) begin
@@ -256,24 +232,32 @@ module sru_rm_bank
     return t;
   endfunction
 
-  terms_t [1:0] slot_terms;
+  terms_t [ENTRIES-1:0] slot_terms;
+  logic [ENTRIES-1:0] slot_match;
   terms_t [1:0] read_terms;
   terms_t [1:0] way_terms;
   logic lead_match;
   logic [1:0] result_match;
 
-  assign slot_terms[0] = terms_of(buffer_entry[0], s2_ppn, s2_asid, s2_vpn, s2_lines);
-  assign slot_terms[1] = terms_of(buffer_entry[1], s2_ppn, s2_asid, s2_vpn, s2_lines);
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_slot_terms
+    assign slot_terms[k] = terms_of(buffer_entry[k], s2_ppn, s2_asid, s2_vpn, s2_lines);
+    assign slot_match[k] = slot_terms[k].match;
+  end
 
   for (genvar w = 0; w < 2; w++) begin : gen_terms
     assign read_terms[w] = terms_of(rm_entry_t'(way_read_data[w][ENTRY_W-1:0]), s2_ppn, s2_asid, s2_vpn, s2_lines);
-    assign way_terms[w] = ({$bits(terms_t){source[w][SLICES][READ]}} & read_terms[w])
-                        | ({$bits(terms_t){source[w][SLICES][0]}} & slot_terms[0])
-                        | ({$bits(terms_t){source[w][SLICES][1]}} & slot_terms[1]);
-    assign result_match[w] = |(source[w][SLICES+2] & {read_terms[w].match, slot_terms[1].match, slot_terms[0].match});
+
+    always_comb begin
+      way_terms[w] = {$bits(terms_t){source[w][SLICES][READ]}} & read_terms[w];
+      for (int k = 0; k < ENTRIES; k++) begin
+        way_terms[w] = way_terms[w] | ({$bits(terms_t){source[w][SLICES][k]}} & slot_terms[k]);
+      end
+    end
+
+    assign result_match[w] = |(source[w][SLICES+2] & {read_terms[w].match, slot_match});
   end
 
-  assign lead_match = |(source[0][SLICES+1] & {read_terms[0].match, slot_terms[1].match, slot_terms[0].match});
+  assign lead_match = |(source[0][SLICES+1] & {read_terms[0].match, slot_match});
 
   // stage 2: entry of each way and per-way terms
   // everything below that does not depend on the tag compare is computed
@@ -294,17 +278,23 @@ module sru_rm_bank
 
   for (genvar w = 0; w < 2; w++) begin : gen_way
     logic [SLICES*SLICE_W-1:0] read_bits;
-    logic [1:0][SLICES*SLICE_W-1:0] slot_bits;
+    logic [ENTRIES-1:0][SLICES*SLICE_W-1:0] slot_bits;
     logic [SLICES*SLICE_W-1:0] entry_bits;
 
     assign read_bits = (SLICES*SLICE_W)'(way_read_data[w][ENTRY_W-1:0]);
-    assign slot_bits[0] = (SLICES*SLICE_W)'(buffer_entry[0]);
-    assign slot_bits[1] = (SLICES*SLICE_W)'(buffer_entry[1]);
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : gen_slot_bits
+      assign slot_bits[k] = (SLICES*SLICE_W)'(buffer_entry[k]);
+    end
 
     for (genvar c = 0; c < SLICES; c++) begin : gen_slice
-      assign entry_bits[c*SLICE_W +: SLICE_W] = ({SLICE_W{source[w][c][READ]}} & read_bits[c*SLICE_W +: SLICE_W])
-                                              | ({SLICE_W{source[w][c][0]}} & slot_bits[0][c*SLICE_W +: SLICE_W])
-                                              | ({SLICE_W{source[w][c][1]}} & slot_bits[1][c*SLICE_W +: SLICE_W]);
+      always_comb begin
+        entry_bits[c*SLICE_W +: SLICE_W] = {SLICE_W{source[w][c][READ]}} & read_bits[c*SLICE_W +: SLICE_W];
+        for (int k = 0; k < ENTRIES; k++) begin
+          entry_bits[c*SLICE_W +: SLICE_W] = entry_bits[c*SLICE_W +: SLICE_W]
+                                           | ({SLICE_W{source[w][c][k]}} & slot_bits[k][c*SLICE_W +: SLICE_W]);
+        end
+      end
     end
 
     assign entry[w] = rm_entry_t'(entry_bits[ENTRY_W-1:0]);
@@ -439,12 +429,10 @@ module sru_rm_bank
   // there whether or not the op writes, and the late push decides only the
   // count.
 
-  logic [1:0] load;
-  logic [1:0] slot_clk;
+  logic [ENTRIES-1:0] load;
+  logic [ENTRIES-1:0] slot_clk;
 
   assign push = write_valid;
-  assign load[0] = s2_valid && !buffer_tail;
-  assign load[1] = s2_valid && buffer_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -452,13 +440,13 @@ module sru_rm_bank
       buffer_head <= 1'b0;
       drain_head <= '0;
     end else begin
-      buffer_count <= buffer_count - 2'(drain) + 2'(push);
+      buffer_count <= buffer_count - drain_count + WB_COUNT_W'(push);
       buffer_head <= buffer_head ^ drain;
       drain_head <= {SLICES{buffer_head ^ drain}};
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : gen_slot
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_slot
     sru_clock_gate u_slot_gate (
       .clk(clk),
       .enable(load[k]),
@@ -485,6 +473,210 @@ module sru_rm_bank
     assign buffer_way[k] = way;
     assign buffer_data[k] = data;
     assign buffer_clear[k] = clear;
+  end
+
+  // macro hookup and drains
+
+  if (STACK == 1) begin : gen_single
+    // two slots used as a ring, head is the oldest, drained when no read
+    logic buffer_tail;
+
+    assign buffer_tail = buffer_head ^ buffer_count[0];
+    assign drain = !init_active && !s1_valid && buffer_count != 2'd0;
+    assign drain_count = WB_COUNT_W'(drain);
+    assign load[0] = s2_valid && !buffer_tail;
+    assign load[1] = s2_valid && buffer_tail;
+
+    // the drained entry is picked by its own copies of the head
+    logic [SLICES*SLICE_W-1:0] drain_bits;
+
+    for (genvar c = 0; c < SLICES; c++) begin : gen_drain
+      logic [1:0][SLICE_W-1:0] slot_slice;
+
+      assign slot_slice[0] = SLICE_W'((SLICES*SLICE_W)'(buffer_entry[0]) >> (c*SLICE_W));
+      assign slot_slice[1] = SLICE_W'((SLICES*SLICE_W)'(buffer_entry[1]) >> (c*SLICE_W));
+      assign drain_bits[c*SLICE_W +: SLICE_W] = slot_slice[drain_head[c]];
+    end
+
+    assign macro_enable[0] = init_active || s1_valid || (drain && !buffer_way[buffer_head]);
+    assign macro_enable[1] = init_active || s1_valid || (drain && buffer_way[buffer_head]);
+    assign macro_write[0] = init_active || !s1_valid;
+    assign macro_row[0] = init_active ? init_row : (s1_valid ? s1_row : buffer_row[buffer_head]);
+    assign macro_write_data[0] = init_active ? '0 : SRAM_WIDTH'(drain_bits[ENTRY_W-1:0]);
+    assign macro_select[0] = 1'b1;
+
+    for (genvar w = 0; w < 2; w++) begin : gen_source
+      logic new_hit;
+      logic young_hit;
+      logic old_hit;
+
+      assign new_hit = push && new_row_match && write_way == 1'(w);
+      assign young_hit = buffer_count == 2'd2 && buffer_row_match[!buffer_head] && buffer_way[!buffer_head] == 1'(w);
+      assign old_hit = buffer_count != 2'd0 && buffer_row_match[buffer_head] && buffer_way[buffer_head] == 1'(w);
+
+      always_comb begin
+        source_next[w] = '0;
+        if (new_hit) begin
+          source_next[w][2'(buffer_tail)] = 1'b1;
+        end else if (young_hit) begin
+          source_next[w][2'(!buffer_head)] = 1'b1;
+        end else if (old_hit) begin
+          source_next[w][2'(buffer_head)] = 1'b1;
+        end else begin
+          source_next[w][READ] = 1'b1;
+        end
+      end
+    end
+  end else begin : gen_stacked
+    // Row bit 8 picks the half. A read uses one half of both ways, and each
+    // half that no read uses drains the oldest entry written to it, so two
+    // entries can drain in a cycle without a read. Entries of one half drain
+    // in the order they were written, and a read of a buffered row finds its
+    // half busy, so a matching entry never drains under the read that takes
+    // it. The drained entry of each half depends on registered state only.
+    localparam int HALF = ROW_BITS - 1;
+
+    logic read_half;
+    logic [ENTRIES-1:0] slot_valid;
+    logic [ENTRIES-1:0][ENTRIES-1:0] older;
+    logic [ENTRIES-1:0] slot_half;
+    logic [ENTRIES-1:0] first;
+    logic [ENTRIES-1:0] drain_slot;
+    logic [ENTRIES-1:0] open;
+    logic [ENTRIES-1:0] alloc;
+
+    assign read_half = s1_row[HALF];
+    assign drain = 1'b0;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : gen_order
+      assign slot_half[k] = buffer_row[k][HALF];
+
+      always_comb begin
+        first[k] = slot_valid[k];
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (j != k && slot_valid[j] && slot_half[j] == slot_half[k] && older[j][k]) begin
+            first[k] = 1'b0;
+          end
+        end
+      end
+
+      assign drain_slot[k] = !init_active && first[k] && !(s1_valid && slot_half[k] == read_half);
+    end
+
+    always_comb begin
+      drain_count = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        drain_count = drain_count + WB_COUNT_W'(drain_slot[k]);
+      end
+    end
+
+    // The entry of stage 2 goes to the lowest free slot. A full buffer has
+    // no read in stage 1 (the crossbar's credit), so its oldest entries all
+    // drain and the lowest of them is reused.
+    assign open = (&slot_valid) ? first : ~slot_valid;
+
+    always_comb begin
+      alloc = '0;
+      for (int k = ENTRIES - 1; k >= 0; k--) begin
+        if (open[k]) begin
+          alloc = '0;
+          alloc[k] = 1'b1;
+        end
+      end
+    end
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : gen_load
+      assign load[k] = s2_valid && alloc[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_valid <= '0;
+        older <= '0;
+      end else begin
+        for (int k = 0; k < ENTRIES; k++) begin
+          if (load[k]) begin
+            slot_valid[k] <= push;
+            for (int j = 0; j < ENTRIES; j++) begin
+              older[k][j] <= 1'b0;
+              older[j][k] <= j != k;
+            end
+          end else if (drain_slot[k]) begin
+            slot_valid[k] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // bypass source: the new entry, else the youngest buffered match
+    for (genvar w = 0; w < 2; w++) begin : gen_source
+      logic new_hit;
+      logic [ENTRIES-1:0] slot_hit;
+      logic [ENTRIES-1:0] youngest;
+
+      assign new_hit = push && new_row_match && write_way == 1'(w);
+
+      for (genvar k = 0; k < ENTRIES; k++) begin : gen_hit
+        assign slot_hit[k] = slot_valid[k] && buffer_row_match[k] && buffer_way[k] == 1'(w);
+        assign youngest[k] = slot_hit[k] && !(|(slot_hit & older[k]));
+      end
+
+      always_comb begin
+        if (new_hit) begin
+          source_next[w] = {1'b0, alloc};
+        end else if (|slot_hit) begin
+          source_next[w] = {1'b0, youngest};
+        end else begin
+          source_next[w] = '0;
+          source_next[w][READ] = 1'b1;
+        end
+      end
+    end
+
+    // macro inputs of each half
+
+    for (genvar h = 0; h < STACK; h++) begin : gen_half
+      logic [ENTRIES-1:0] oldest;
+      logic read_here;
+      logic init_here;
+      logic drain_here;
+      logic drain_way;
+      logic [7:0] drain_row;
+      rm_entry_t drain_entry;
+
+      assign read_here = s1_valid && read_half == 1'(h);
+      assign init_here = init_active && init_row[HALF] == 1'(h);
+      assign oldest = first & ~(slot_half ^ {ENTRIES{1'(h)}});
+      assign drain_here = |(drain_slot & oldest);
+
+      always_comb begin
+        drain_way = 1'b0;
+        drain_row = '0;
+        drain_entry = '0;
+        for (int k = 0; k < ENTRIES; k++) begin
+          drain_way = drain_way | (oldest[k] & buffer_way[k]);
+          drain_row = drain_row | ({8{oldest[k]}} & buffer_row[k][7:0]);
+          drain_entry = drain_entry | ({ENTRY_W{oldest[k]}} & buffer_entry[k]);
+        end
+      end
+
+      assign macro_enable[0][h] = init_here || read_here || (drain_here && !drain_way);
+      assign macro_enable[1][h] = init_here || read_here || (drain_here && drain_way);
+      assign macro_write[h] = init_active || !read_here;
+      assign macro_row[h] = init_active ? init_row[7:0] : (read_here ? s1_row[7:0] : drain_row);
+      assign macro_write_data[h] = init_active ? '0 : SRAM_WIDTH'(drain_entry);
+      assign macro_select[h] = read_half == 1'(h);
+
+      // at most one requester a cycle for each single-port half
+      for (genvar w = 0; w < 2; w++) begin : gen_way_check
+        one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+          $onehot0({init_here, read_here, drain_here && drain_way == 1'(w)}));
+      end
+      one_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(oldest));
+    end
+
+    counted: assert property (@(posedge clk) disable iff (rst !== 1'b0) buffer_count == WB_COUNT_W'($countones(slot_valid)));
+    slot_for_push: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s2_valid && |(alloc & slot_valid & ~drain_slot)));
   end
 
   // result register
@@ -556,8 +748,8 @@ module sru_rm_bank
 
   // rst reads unknown until rst_n first falls, so the checks wait for a known low
   // the crossbar's credit rule keeps the buffer from overflowing
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !drain && buffer_count == 2'd2));
-  tail_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s2_valid && !drain && buffer_count == 2'd2));
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && drain_count == '0 && buffer_count == WB_COUNT_W'(ENTRIES)));
+  tail_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s2_valid && drain_count == '0 && buffer_count == WB_COUNT_W'(ENTRIES)));
   one_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
   no_request_in_init: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(init_active && s1_valid));
 

@@ -56,7 +56,7 @@ module sru_rm_xbar
 
   logic [RM_BANKS-1:0][PORTS-1:0] grant_next;
   logic [RM_BANKS-1:0][PORTS-1:0] grant;
-  logic [RM_BANKS-1:0][1:0] buffer_count;
+  logic [RM_BANKS-1:0][WB_COUNT_W-1:0] buffer_count;
 
   for (genvar b = 0; b < RM_BANKS; b++) begin : gen_arbiter
     logic [PORTS-1:0] request;
@@ -73,8 +73,13 @@ module sru_rm_xbar
     // no read granted now drains an entry at the next edge, and a bank that
     // is refused in the cycle after a grant drains in the cycle after that.
     // A grant is therefore safe while occupancy + stage 1 + stage 2 - drain
-    // is at most 2, which lets the second buffer entry be used.
-    assign credit = !(|granted) || buffer_count[b] == 2'd0 || (buffer_count[b] == 2'd1 && !stage2);
+    // is at most WB_ENTRIES, which lets the last buffer entry be used.
+    // Drains into an idle stacked half come on top and only lower the count.
+    if (WB_ENTRIES == 2) begin : gen_two_entries
+      assign credit = !(|granted) || buffer_count[b] == 2'd0 || (buffer_count[b] == 2'd1 && !stage2);
+    end else begin : gen_entries
+      assign credit = !(|granted) || 32'(buffer_count[b]) + 32'(stage2) < WB_ENTRIES;
+    end
 
     always_comb begin
       logic found;

@@ -14,10 +14,10 @@ module sru_sweep
 
   output sweep_place_t [SWEEP_PLACES-1:0] sweep_places,
 
-  output logic [REMAP_BANKS-1:0] walk_req,
-  output logic [REMAP_BANKS-1:0] walk_force,
-  output logic [REMAP_BANKS-1:0][REMAP_ROW_BITS-1:0] walk_row,
-  input  logic [REMAP_BANKS-1:0] walk_done,
+  output logic [WALKERS-1:0] walk_req,
+  output logic [WALKERS-1:0] walk_force,
+  output logic [WALKERS-1:0][WALK_ROW_BITS-1:0] walk_row,
+  input  logic [WALKERS-1:0] walk_done,
 
   output logic done_issue_valid,
   input  logic done_issue_ready,
@@ -29,7 +29,7 @@ module sru_sweep
 
   localparam int PLACE_BITS = $clog2(SWEEP_PLACES);
   localparam int PLACE_COUNT_W = $clog2(SWEEP_PLACES + 1);
-  localparam int VISIT_W = REMAP_ROW_BITS + 1;
+  localparam int VISIT_W = WALK_ROW_BITS + 1;
   localparam int WAIT_W = $clog2(WALK_FORCE_CYCLES + 1);
 
   // place allocation, lowest free place first
@@ -100,7 +100,7 @@ module sru_sweep
   // places and row visits
 
   logic [SWEEP_PLACES-1:0] place_complete;
-  logic [SWEEP_PLACES-1:0][REMAP_BANKS-1:0] bank_complete;
+  logic [SWEEP_PLACES-1:0][WALKERS-1:0] walker_complete;
   ppn_t [SWEEP_PLACES-1:0] place_ppn;
   rm_slot_t [SWEEP_PLACES-1:0] place_slot;
 
@@ -109,7 +109,7 @@ module sru_sweep
     logic place_clk;
     ppn_t ppn;
     rm_slot_t slot;
-    logic [REMAP_BANKS-1:0][VISIT_W-1:0] visits;
+    logic [WALKERS-1:0][VISIT_W-1:0] visits;
 
     assign load = allocate && allocate_place == PLACE_BITS'(i);
 
@@ -133,21 +133,21 @@ module sru_sweep
       if (rst || load) begin
         visits <= '0;
       end else begin
-        for (int b = 0; b < REMAP_BANKS; b++) begin
-          if (place_valid[i] && walk_done[b] && !bank_complete[i][b]) begin
-            visits[b] <= visits[b] + 1'b1;
+        for (int w = 0; w < WALKERS; w++) begin
+          if (place_valid[i] && walk_done[w] && !walker_complete[i][w]) begin
+            visits[w] <= visits[w] + 1'b1;
           end
         end
       end
     end
 
-    for (genvar b = 0; b < REMAP_BANKS; b++) begin : gen_bank
-      assign bank_complete[i][b] = visits[b][VISIT_W-1];
+    for (genvar w = 0; w < WALKERS; w++) begin : gen_complete
+      assign walker_complete[i][w] = visits[w][VISIT_W-1];
     end
 
     assign place_ppn[i] = ppn;
     assign place_slot[i] = slot;
-    assign place_complete[i] = place_valid[i] && &bank_complete[i];
+    assign place_complete[i] = place_valid[i] && &walker_complete[i];
   end
 
   always_comb begin
@@ -158,33 +158,33 @@ module sru_sweep
     end
   end
 
-  // walker, one row pointer per remap bank
+  // walker, one row pointer and forced-slot count per remap macro
   // the row holds until the bank reports it done
 
-  for (genvar b = 0; b < REMAP_BANKS; b++) begin : gen_walker
+  for (genvar w = 0; w < WALKERS; w++) begin : gen_walker
     logic [SWEEP_PLACES-1:0] place_waiting;
-    logic [REMAP_ROW_BITS-1:0] row;
+    logic [WALK_ROW_BITS-1:0] row;
     logic [WAIT_W-1:0] wait_cycles;
 
     for (genvar i = 0; i < SWEEP_PLACES; i++) begin : gen_waiting
-      assign place_waiting[i] = place_valid[i] && !bank_complete[i][b];
+      assign place_waiting[i] = place_valid[i] && !walker_complete[i][w];
     end
 
-    assign walk_req[b] = |place_waiting;
-    assign walk_force[b] = walk_req[b] && wait_cycles == WAIT_W'(WALK_FORCE_CYCLES);
-    assign walk_row[b] = row;
+    assign walk_req[w] = |place_waiting;
+    assign walk_force[w] = walk_req[w] && wait_cycles == WAIT_W'(WALK_FORCE_CYCLES);
+    assign walk_row[w] = row;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         row <= '0;
         wait_cycles <= '0;
       end else begin
-        if (walk_done[b]) begin
+        if (walk_done[w]) begin
           row <= row + 1'b1;
         end
-        if (walk_done[b] || !walk_req[b]) begin
+        if (walk_done[w] || !walk_req[w]) begin
           wait_cycles <= '0;
-        end else if (!walk_force[b]) begin
+        end else if (!walk_force[w]) begin
           wait_cycles <= wait_cycles + 1'b1;
         end
       end
