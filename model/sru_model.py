@@ -317,6 +317,7 @@ BENCH_PROBES = 3421
 BENCH_SYNONYMS = 57
 BENCH_EVICTIONS = 1552
 BENCH_SWEEPS = 15
+BENCH_WINDOW = 4000
 
 
 @dataclass
@@ -332,6 +333,7 @@ class Rules:
 class Workload:
     probe_writes: float = BENCH_SYNONYMS / BENCH_PROBES
     sweep_share: float = BENCH_SWEEPS / BENCH_EVICTIONS
+    sweep_rate: float = 0.0
 
 
 @dataclass
@@ -448,10 +450,13 @@ def reverse_throughput(rm_banks, cycles, rng, events, rules, writers=L2_PORTS,
     waiting = [0] * units
 
     grants = evictions = held = no_credit = sweeps = 0
+    sweeps_due = 0.0
     sweep_cycles = []
 
     for cycle in range(warmup + cycles):
         measuring = cycle >= warmup
+        if workload:
+            sweeps_due += workload.sweep_rate
 
         if rules.out_of_order:
             for port in range(ports):
@@ -535,7 +540,12 @@ def reverse_throughput(rm_banks, cycles, rng, events, rules, writers=L2_PORTS,
                     entries.append(half)
                 if who == EVICTION and workload:
                     evictions_in_flight -= 1
-                    if writes and events.random() < workload.sweep_share:
+                    if workload.sweep_rate:
+                        starts = writes and sweeps_due >= 1.0
+                    else:
+                        starts = writes and events.random() < workload.sweep_share
+                    if starts:
+                        sweeps_due = max(sweeps_due - 1.0, 0.0)
                         free = [k for k, p in enumerate(places) if p is None]
                         if not free:
                             raise RuntimeError("sweep started without a free place")
@@ -614,7 +624,8 @@ def saturated_table(cycles, seed):
 
 def derivative_table(cycles, seed, warmup):
     print(f"{'RM_BANKS':>8} {'rules':>22} {'lookups':>8} {'all write':>10} {'workload':>9}"
-          f" {'evictions':>10} {'places':>7} {'no credit':>10} {'sweeps':>7} {'sweep cycles':>13}")
+          f" {'evictions':>10} {'places':>7} {'no credit':>10} {'sweeps':>7} {'sweep cycles':>13}"
+          f" {'paced':>7} {'sweeps':>7}")
     for rm_banks in (8, 16):
         stack = 16 // rm_banks
         busy = []
@@ -635,11 +646,17 @@ def derivative_table(cycles, seed, warmup):
                 events = random.Random(f"{seed} events")
                 loaded = reverse_throughput(rm_banks, cycles, rng, events, rules,
                                             workload=Workload(), busy=busy, warmup=warmup)
-                seen[key] = (lookups, saturated, loaded)
-            lookups, saturated, loaded = seen[key]
+                rng = random.Random(seed)
+                events = random.Random(f"{seed} events")
+                paced = reverse_throughput(rm_banks, cycles, rng, events, rules,
+                                           workload=Workload(sweep_rate=BENCH_SWEEPS / BENCH_WINDOW),
+                                           busy=busy, warmup=warmup)
+                seen[key] = (lookups, saturated, loaded, paced)
+            lookups, saturated, loaded, paced = seen[key]
             print(f"{rm_banks:>8} {rules.name:>22} {lookups:>8.3f} {saturated.operations:>10.3f}"
                   f" {loaded.operations:>9.3f} {loaded.evictions:>10.3f} {loaded.places_held:>7.2f}"
-                  f" {loaded.credit_waits:>10.3f} {loaded.sweeps:>7} {loaded.sweep_cycles:>13.0f}")
+                  f" {loaded.credit_waits:>10.3f} {loaded.sweeps:>7} {loaded.sweep_cycles:>13.0f}"
+                  f" {paced.operations:>7.3f} {paced.sweeps:>7}")
 
 
 def main():
