@@ -304,8 +304,9 @@ younger request to a free bank and restore the order in its response queue.
 and accepted from 8 to 16. Remap banks are always half that number. At 8,
 each bank stacks its macros two deep (``STACK`` = 2), so capacity and macro
 count are unchanged. The logic shrinks by about a third, and throughput
-falls to about 2.5 lookups and 2.4 operations a cycle, below the targets.
-The throughput targets therefore apply at 16 banks.
+falls to about 2.5 lookups and 2.4 operations a cycle, below the targets
+of ``sru``. That size is built as the derivative ``sru_rm8``, with its own
+targets (section Derivative at 8 reverse-map banks).
 
 Sizes and margins
 -----------------
@@ -748,3 +749,106 @@ bound.
 Both configurations of both models pass under ``make model``, each in under
 five minutes. The state counts and the broken rules that show the checks are
 not vacuous are listed in "Models", section Results.
+
+Derivative at 8 reverse-map banks
+---------------------------------
+
+The derivative ``sru_rm8`` is the same RTL built with ``SRU_RM_BANKS`` = 8.
+It has four remap banks and eight reverse-map banks, and every way and
+every remap bank is two macros deep (512 rows, ``STACK`` = 2). Row bit 8
+selects the macro, called the half. Capacity, ports, clocks, modes, pin
+sides and the 40 macros do not change. Its design file is
+``designs/sru_rm8.json``, its sign-off configuration
+``signoff/sru_rm8.toml``, and it is built with ``make DESIGN=sru_rm8``
+into its own build folder. Its targets are those of ``sru`` except the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``sru``
+     - ``sru_rm8``
+   * - lookups a cycle, bench workload
+     - at least 3.0
+     - at least 2.5
+   * - reverse-map operations a cycle, bench workload
+     - at least 2.6
+     - at least 2.4
+   * - lookup latency
+     - at most 6 cycles
+     - at most 6 cycles
+   * - cells, as planned
+     - about 84,000
+     - about 63,000 (trial synthesis; the first estimate was 56,000)
+
+Stacked halves
+~~~~~~~~~~~~~~
+
+Each half has its own chip enable, row address and write data, so one half
+can be read while the other is written or walked. The wrapper registers a
+one-hot select of the half that was read, in eight copies of 16 bits of read
+data each, and selects the read data by AND and OR. The following rules
+exist only where ``STACK`` = 2, and the 16-bank netlist is unchanged by
+them.
+
+* A reverse-map write-buffer entry drains into its own half at any edge at
+  which the granted read uses the other half. With no read, both halves can
+  drain at one edge. Each half drains its oldest entry, so an entry never
+  passes an older one of its own half, and the read bypass still takes the
+  youngest matching entry. The arbiter's credit rule is unchanged: fills,
+  evictions and probes each take an entry before their grant.
+* Each half of a remap bank has its own walker with its own row pointer and
+  its own sweep-set check on its own read data. The walker of a half is
+  granted when no lookup, install or sweep clear is granted to that half.
+  Its pointer advances only after the check of a read (or the clear that a
+  match leads to). A sweep is complete when every walker of every remap
+  bank has visited its 256 rows since the place was taken.
+* The forced walker slot is counted for each half. After 64 cycles in which
+  a walker wanted its half without a slot, it goes ahead of the lookups and
+  installs of that half only.
+* The RTL asserts that no macro half sees more than one access (init,
+  read, install, walker read or clear, drain) in a cycle.
+
+With the lookups of one half saturated, the walker of that half takes one
+forced slot every 65 cycles, so a sweep ends within 65 x 256 + 512 =
+17,152 cycles at both sizes. The other half is visited in idle cycles in
+parallel, and at least 256 cycles after the place is taken.
+
+The write buffer has two entries. A third entry at 8 banks is a build
+option (``SRU_WB_ENTRIES`` = 3), which the pipeline model checks but the
+derivative does not use, because the stacked rules reach the throughput
+target with two.
+
+Throughput
+~~~~~~~~~~
+
+The throughput model at 8 banks, with the bench's write mix and sweeps at
+the workload's rate (about 15 in 4,000 cycles), gives the following
+(seed 1, "Models", section Rules chosen for 8 banks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules at 8 banks
+     - Lookups a cycle
+     - Reverse-map operations a cycle
+   * - planned, one walker a bank
+     - 2.617
+     - 2.271
+   * - stacked drains
+     - 2.617
+     - 2.317
+   * - stacked drains and per-half walker (chosen)
+     - 2.617
+     - 2.481
+   * - as chosen, with a third buffer entry
+     - 2.617
+     - 2.598
+
+The planned rules fall short because a sweep needs 512 row visits in each
+remap bank and lookups leave a bank idle in only about a third of the
+cycles, so a sweep held its place about 1,590 cycles and the eviction port
+waited for places in half of the cycles. The per-half walker cuts a sweep
+to about 407 cycles. The bench's workload figures at both sizes are in the
+interface specification, section Throughput.
