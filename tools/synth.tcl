@@ -37,7 +37,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top sru {*}$rtl_files
+# macro defines from the design file, name=value each
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top sru {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # instantiated clock gates and reset synchronizers stay as written
