@@ -15,6 +15,11 @@ EQUIV_KEYS = \
     "threads: 4" \
     "budget_wall_s: 1800"
 
+# A derivative's macro defines go in a file read ahead of the package,
+# since the reference takes the sources as one compilation unit.
+EQUIV_TOP = sru
+equiv_defines = $(if $(DESIGN_DEFINES),printf '`define %s %s\n' $(subst =, ,$(DESIGN_DEFINES)) > $(1))
+
 # keep the including makefile's default goal
 default_goal := $(.DEFAULT_GOAL)
 
@@ -23,16 +28,18 @@ equiv: $(EQUIV_NETLIST)
 	test -n "$(BUILD)"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	$(call equiv_defines,$(EQUIV_DIR)/in/defines.sv)
+	gatesyn ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
+	    $(if $(DESIGN_DEFINES),$(EQUIV_DIR)/in/defines.sv) $(RTL_FILES)
 	$(call without_scan_out,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_REPORTS)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(DESIGN)'" \
-	    "verilog_design2_top: '$(DESIGN)'" \
+	    "verilog_design1_top: '$(EQUIV_TOP)'" \
+	    "verilog_design2_top: '$(EQUIV_TOP)'" \
 	    "mode: replace" \
 	    "reset: {rst_n: 0, reg_rst_n: 0}" \
 	    "reset_cycles: 4" \
@@ -57,8 +64,8 @@ equiv-layout: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	$(call without_scan_out,$(EQUIV_NETLIST),$(EQUIV_LAYOUT_DIR)/in/net.v)
 	printf '%s\n' \
 	    "input_paths: ['in/golden.v', 'in/net.v']" \
-	    "verilog_design1_top: '$(DESIGN)'" \
-	    "verilog_design2_top: '$(DESIGN)'" \
+	    "verilog_design1_top: '$(EQUIV_TOP)'" \
+	    "verilog_design2_top: '$(EQUIV_TOP)'" \
 	    "registers: paired" \
 	    "cloned_gates: allow" \
 	    $(EQUIV_KEYS) \
