@@ -2,6 +2,13 @@ DESIGN = sru
 BUILD = build/$(DESIGN)
 STAMPS = $(BUILD)/stamps
 
+# Settings of the main design keep their plain names, and those of a
+# derivative carry its name (flow/outline_sru_rm8.mk, views/sru_rm8.pins).
+DESIGN_SUFFIX = $(if $(filter sru,$(DESIGN)),,_$(DESIGN))
+DESIGN_JSON = $(if $(DESIGN_SUFFIX),designs/$(DESIGN).json,design.json)
+DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
+PIN_ORDER = views/$(DESIGN).pins
+
 RTL_FILES = rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/sru_func.sdc
 SDC_SHIFT = constraints/sru_shift.sdc
@@ -9,10 +16,17 @@ SDC_SHIFT = constraints/sru_shift.sdc
 SYNTH_NETLIST = $(BUILD)/synth.v
 SYNTH_REPORTS = $(BUILD)/synth
 
-FLOW_CONFIG = flow/config.mk
+FLOW_SETTINGS = flow/config.mk
+FLOW_CONFIG = flow/config$(DESIGN_SUFFIX).mk
 FLOW_WORK = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-FLOW_FILES = $(shell find flow -type f -not -path '*/__pycache__/*' | sort)
+
+# flow files of the other designs stay out of this design's stamps
+DESIGN_NAMES = sru $(basename $(notdir $(wildcard designs/*.json)))
+FLOW_ALL = $(shell find flow -type f -not -path '*/__pycache__/*' | sort)
+FLOW_OWN_sru = flow/outline.mk flow/floorplan.tcl
+own_flow_files = $(if $(filter sru,$(1)),$(FLOW_OWN_sru),$(filter %_$(1).mk %_$(1).tcl,$(FLOW_ALL)))
+FLOW_FILES = $(filter-out $(foreach name,$(filter-out $(DESIGN),$(DESIGN_NAMES)),$(call own_flow_files,$(name))),$(FLOW_ALL))
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
@@ -29,7 +43,7 @@ export NUM_CORES ?= 8
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: all synth floorplan place cts route eco final bench model signoff handoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final power-sources bench model signoff handoff ci clean FORCE
 
 # A stamp holds the hashes of a stage's inputs and its settings. It is
 # rewritten only when they change, so make redoes a stage on a change of
@@ -43,8 +57,11 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST)
 
+# macro defines of the design file, such as the bank count of a derivative
+export SYNTH_DEFINES = $(DESIGN_DEFINES)
+
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_LIBS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_LIBS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)$(if $(DESIGN_DEFINES), defines $(DESIGN_DEFINES)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_REPORTS)
@@ -54,7 +71,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # Each layout stage starts from the saved database of the stage before it,
 # and the flow is told to take that database as it stands.
-LAYOUT_INPUTS = $(FLOW_FILES) views/sru.pins $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(TOOLS_LAYOUT_FILES)
+LAYOUT_INPUTS = $(FLOW_FILES) $(PIN_ORDER) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(TOOLS_LAYOUT_FILES)
 
 define restore
 mkdir -p $(FLOW_RESULTS)
@@ -172,15 +189,25 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	$(call extract,$(BUILD)/final.def,$(BUILD)/final.spef)
 	cp $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
 
-# testbench, run by the simulator as design.json lists it
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+# bump sources for the [power] table of the sign-off configuration
+power-sources: $(BUILD)/floorplan.odb
+	SRU_DEF=$(BUILD)/floorplan.def SRU_SOURCES=$(BUILD)/power_sources.toml PLATFORM_DIR=$(ASAP7_PLATFORM) \
+	    openroad -no_splash -exit flow/power_sources.tcl
+
+# testbench, run by the simulator as the design file lists it
+# The design's macro defines go in a file read ahead of the package, since
+# the sources are one compilation unit.
+BENCH_DEFINES = $(if $(DESIGN_DEFINES),$(BUILD)/bench/defines.sv)
+BENCH_FILES = $(BENCH_DEFINES) \
+    $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
     tb/models/fakeram_256x128.sv
-BENCH_INCLUDES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["inc"] + d["bench"]["inc"]))')
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_INCLUDES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["inc"] + d["bench"]["inc"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 bench:
 	@mkdir -p $(BUILD)/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@$(if $(BENCH_DEFINES),printf '`define %s %s\n' $(subst =, ,$(DESIGN_DEFINES)) > $(BENCH_DEFINES))
 	@passed=0; failed=0; number=0; \
 	while read -r plusargs; do \
 	    number=$$((number + 1)); log=$(BUILD)/bench/run$$number.log; \
@@ -232,8 +259,9 @@ ci-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
 
 ci-floorplan: $(BUILD)/place.odb
-	SRU_DEF=$(BUILD)/place.def SRU_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SRU_DEF=$(BUILD)/place.def SRU_CONFIG=$(FLOW_SETTINGS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
+	python3 checks/spine_bank.py $(BUILD)/place.def
 
 ci-layout: $(BUILD)/eco.odb
 	signoff run $(SIGNOFF_CONFIG) -D stage=eco --only placement,macros,grid,routing,constrained,sdc,slack \
@@ -251,7 +279,7 @@ ci-pins: $(BUILD)/eco.odb
 
 # the committed abstract's M8 and M9 against the grid of the layout just built
 ci-abstract: $(BUILD)/eco.odb
-	$(MAKE) --no-print-directory check-abstract-grid CHECK_ABSTRACT=views/sru.lef CHECK_FINAL_DEF=$(BUILD)/eco.def
+	$(MAKE) --no-print-directory check-abstract-grid CHECK_ABSTRACT=views/$(DESIGN).lef CHECK_FINAL_DEF=$(BUILD)/eco.def
 
 ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 	$(MAKE) --no-print-directory -o $(BUILD)/place.odb equiv EQUIV_NETLIST=$(BUILD)/place.v

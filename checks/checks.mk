@@ -1,4 +1,4 @@
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(if $(DESIGN_SUFFIX),$(BUILD)/checks,build/checks)
 CHECK_RTL_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
 CHECK_PLACED_DEF ?= $(BUILD)/place.def
@@ -9,9 +9,12 @@ CHECK_FINAL_SPEF ?= $(BUILD)/final.spef
 CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 export CHECKS_OUT
+export CHECK_DEFINES = $(DESIGN_DEFINES)
+export VIEW_NAME = $(DESIGN)
 
 CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix check-outline-placed \
-    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order check-macro-duty
+    check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order check-macro-duty \
+    check-spine-bank
 
 .PHONY: checks $(CHECKS)
 
@@ -38,6 +41,10 @@ check-outline-placed:
 check-outline-final:
 	python3 checks/outline.py $(CHECK_FINAL_DEF)
 
+# registers of a bank split over two rows, in the spine between its halves
+check-spine-bank:
+	python3 checks/spine_bank.py $(CHECK_PLACED_DEF)
+
 # clock insertion delay, one corner a session
 check-insertion-ss:
 	checks/insertion_delay.sh SS $(CHECK_FINAL_DEF) $(CHECK_FINAL_SDC) $(CHECK_FINAL_SPEF)
@@ -51,7 +58,7 @@ check-scan-shift:
 
 # enable and clock duty of every macro on the power workload
 check-macro-duty:
-	python3 checks/macro_duty.py
+	python3 checks/macro_duty.py --design $(DESIGN)
 
 # each check on a bad input made from the block's own outputs
 .PHONY: checks-bad-inputs
@@ -73,7 +80,7 @@ check-pin-order:
 	ABSTRACT_ODB=$(CHECK_PINS_ODB) ABSTRACT_LEF=$(CHECKS_OUT)/pins/abstract.lef \
 	    $(OPENROAD_EXE) -no_init -exit checks/abstract.tcl > $(CHECKS_OUT)/pins/abstract.log 2>&1 || \
 	    { echo "FAIL pin order: no abstract, see $(CHECKS_OUT)/pins/abstract.log"; exit 1; }
-	python3 views/pin_order.py check views/sru.pins --def $(CHECK_PINS_DEF) --lef $(CHECKS_OUT)/pins/abstract.lef
+	python3 views/pin_order.py check $(PIN_ORDER) --def $(CHECK_PINS_DEF) --lef $(CHECKS_OUT)/pins/abstract.lef
 
 # hand-off views: the delivered constraints against sign-off's, and the
 # timing model against the routed block
@@ -110,7 +117,7 @@ checks-views-bad-inputs:
 	tests/cases/views_bad_inputs.sh $(BUILD)
 
 # abstract's M8 and M9 against the routed grid
-CHECK_ABSTRACT ?= $(CHECK_VIEWS)/sru.lef
+CHECK_ABSTRACT ?= $(CHECK_VIEWS)/$(DESIGN).lef
 
 .PHONY: check-abstract-grid
 

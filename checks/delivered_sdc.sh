@@ -9,6 +9,7 @@ corner=${1:-}
 design=${2:-}
 spef=${3:-}
 views=${4:-}
+view=${VIEW_NAME:-sru}
 modes=(func shift)
 if [[ $# -gt 4 ]]; then
   modes=("${@:5}")
@@ -31,7 +32,7 @@ lower=${corner,,}
 pids=()
 names=()
 for mode in "${modes[@]}"; do
-  delivered=$views/sru_${mode}_$lower.sdc
+  delivered=$views/${view}_${mode}_$lower.sdc
   [[ -s $delivered ]] || fail "cannot read $delivered"
   [[ -s $root/constraints/sru_$mode.sdc ]] || fail "no sign-off constraints for mode '$mode'"
   for kind in signoff delivered; do

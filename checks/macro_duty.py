@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Measure each macro's enable duty and clocked duty on the power workload.
 
-usage: checks/macro_duty.py [RTL_DIR]
+usage: checks/macro_duty.py [--design NAME] [--workload TEST] [RTL_DIR]
 """
+import argparse
 import json
 import os
 import re
@@ -12,8 +13,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACROS = 40
 CLASSES = [
-    ("reverse-map way", re.compile(r"u_rm_xbar\.gen_rm_bank\[\d+\]\.u_rm_bank\.u_way[01]\.u_duty$")),
-    ("remap bank", re.compile(r"u_lookup_xbar\.gen_remap_bank\[\d+\]\.u_remap_bank\.u_sram\.u_duty$")),
+    ("reverse-map way", re.compile(r"u_rm_xbar\.gen_rm_bank\[\d+\]\.u_rm_bank\.u_way[01]\.u_duty(_half1)?$")),
+    ("remap bank", re.compile(r"u_lookup_xbar\.gen_remap_bank\[\d+\]\.u_remap_bank\.u_sram\.u_duty(_half1)?$")),
 ]
 
 
@@ -23,20 +24,40 @@ def fail(message):
 
 
 def main():
-    rtl = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else os.path.join(ROOT, "rtl")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("rtl", nargs="?", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--design", default="sru")
+    parser.add_argument("--workload", help="test of the testbench, as in the [power] table")
+    arguments = parser.parse_args()
+    rtl = os.path.abspath(arguments.rtl)
     out = os.path.abspath(os.environ.get("CHECKS_OUT", os.path.join(ROOT, "build", "checks")))
     os.makedirs(out, exist_ok=True)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
-    signoff = open(os.path.join(ROOT, "signoff", "sru.toml")).read()
-    found = re.search(r'^workload = "([^"]+)"', signoff, re.M)
-    if not found:
-        fail("no [power] workload in signoff/sru.toml")
-    workload = found.group(1)
+    name = "design.json" if arguments.design == "sru" else os.path.join("designs", f"{arguments.design}.json")
+    design = json.load(open(os.path.join(ROOT, name)))
+    workload = arguments.workload
+    if not workload:
+        config = os.path.join("signoff", f"{arguments.design}.toml")
+        found = re.search(r'^workload = "([^"]+)"', open(os.path.join(ROOT, config)).read(), re.M)
+        if not found:
+            fail(f"no [power] workload in {config}")
+        workload = found.group(1)
     plusargs = ["+" + item for item in workload.split(",")] + ["+period_ns=0.847"]
 
-    files = [os.path.join(rtl, os.path.basename(name)) if name.startswith("rtl/") else os.path.join(ROOT, name)
-             for name in design["files"] + design["bench"]["files"]]
+    # The design's defines go in a file ahead of the sources, and a way two
+    # macros deep gets a second monitor on its other half.
+    defines = design.get("defines", [])
+    files = []
+    if defines:
+        files.append(os.path.join(out, "macro_duty.defines.sv"))
+        with open(files[0], "w") as handle:
+            for define in defines:
+                macro, _, value = define.partition("=")
+                handle.write(f"`define {macro} {value}\n")
+    files += [os.path.join(rtl, os.path.basename(name)) if name.startswith("rtl/") else os.path.join(ROOT, name)
+              for name in design["files"] + design["bench"]["files"]]
     files += [os.path.join(ROOT, "tb", "models", "fakeram_256x128.sv"), os.path.join(ROOT, "checks", "macro_duty.sv")]
+    if "SRU_RM_BANKS=8" in defines:
+        files.append(os.path.join(ROOT, "checks", "macro_duty_half.sv"))
     sources = os.path.join(out, "macro_duty.sources")
     libraries = os.path.join(out, "macro_duty.libraries")
     log = os.path.join(out, "macro_duty.log")

@@ -12,6 +12,7 @@ spef=${3:-}
 final_sdc=${4:-}
 views=${5:-}
 mode=${6:-func}
+view=${VIEW_NAME:-sru}
 
 fail() {
   echo "FAIL timing_model: $*"
@@ -21,8 +22,8 @@ fail() {
 [[ $corner == SS || $corner == FF ]] || fail "corner '$corner' is neither SS nor FF"
 [[ $mode == func || $mode == shift ]] || fail "mode '$mode' is neither func nor shift"
 lower=${corner,,}
-model=$views/sru_${mode}_$lower.lib
-delivered=$views/sru_${mode}_$lower.sdc
+model=$views/${view}_${mode}_$lower.lib
+delivered=$views/${view}_${mode}_$lower.sdc
 for input in "$design" "$spef" "$final_sdc" "$model" "$delivered"; do
   [[ -s $input ]] || fail "cannot read '$input'"
 done

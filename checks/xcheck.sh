@@ -17,12 +17,21 @@ sources=$out/xcheck_$mode.sources
 libraries=$out/xcheck_$mode.libraries
 log=$out/xcheck_$mode.log
 
+# Macro defines of the design (CHECK_DEFINES, name=value each) go in a file
+# read ahead of the package, since every source is one compilation unit.
+defines=$out/xcheck_$mode.defines.sv
+: > "$defines"
+for define in ${CHECK_DEFINES:-}; do
+  echo "\`define ${define%%=*} ${define#*=}" >> "$defines"
+done
+
 # file lists
 case $mode in
   rtl)
     rtl=${2:-$root/rtl}
     [[ -f $rtl/sru_pkg.sv ]] || fail "no RTL in $rtl"
     {
+      [[ -s $defines ]] && echo "$defines"
       echo "$rtl/sru_pkg.sv"
       ls "$rtl"/*.sv | grep -v '/sru_pkg\.sv$'
       echo "$root/tb/models/asap7_cells.sv"
@@ -35,8 +44,11 @@ case $mode in
     netlist=${2:-}
     [[ -f $netlist ]] || fail "no netlist '$netlist'"
     "$root/checks/cell_models.sh" "$out/cells" > "$libraries" || fail "no cell models"
-    printf '%s\n' "$root/rtl/sru_pkg.sv" "$netlist" "$root/tb/models/fakeram_256x128.sv" \
-      "$root/checks/xcheck_tb.sv" > "$sources"
+    {
+      [[ -s $defines ]] && echo "$defines"
+      printf '%s\n' "$root/rtl/sru_pkg.sv" "$netlist" "$root/tb/models/fakeram_256x128.sv" \
+        "$root/checks/xcheck_tb.sv"
+    } > "$sources"
     ;;
   *)
     echo "usage: $0 rtl [RTL_DIR] | netlist NETLIST" >&2

@@ -1,7 +1,7 @@
 # every pin from the committed pin order, fixed
 # The load-store unit and the L2 route to these pins, so the pin placer is
 # given none of them. Positions are pin centres along the edge in um.
-set pin_file [file join [file dirname [info script]] .. views sru.pins]
+set pin_file [file join [file dirname [info script]] .. views $::env(DESIGN_NICKNAME).pins]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

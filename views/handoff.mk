@@ -1,29 +1,30 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LIBS_ss = $(SYNTH_LIBS)
 HANDOFF_LIBS_ff = $(subst _SS_,_FF_,$(SYNTH_LIBS))
-HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/sru_$(mode)_$(corner).sdc))
-HANDOFF_MODELS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/sru_$(mode)_$(corner).lib))
-HANDOFF_COMMITTED = $(HANDOFF)/sru.lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF)/sru.pins $(HANDOFF)/sru.spares
+HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_MODELS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_COMMITTED = $(HANDOFF)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF)/$(DESIGN).pins \
+    $(HANDOFF)/$(DESIGN).spares
 
 .PHONY: views-update
 
-handoff: $(HANDOFF_COMMITTED) $(HANDOFF)/sru.gds $(HANDOFF)/sru.v $(HANDOFF)/sru.spef
+handoff: $(HANDOFF_COMMITTED) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 
 # committed views, rebuilt from the final layout
 views-update: handoff
 	cp $(HANDOFF_COMMITTED) views/
 
-$(HANDOFF)/sru.gds: $(BUILD)/final.odb $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.odb $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
 
-$(HANDOFF)/sru.v: $(BUILD)/final.odb $(BUILD)/final.v
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 
 # The kit has one set of extraction rules, so the flow's parasitics serve
 # both corners.
-$(HANDOFF)/sru.spef: $(BUILD)/final.odb $(BUILD)/final.spef
+$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final.odb $(BUILD)/final.spef
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.spef $@
 
@@ -39,14 +40,14 @@ $(HANDOFF_SDCS) &: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(S
 	    for corner in ss ff; do \
 	        SDC_SOURCE=constraints/sru_$$mode.sdc MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) \
 	        LIBS="$$(if [ $$corner = ss ]; then echo '$(HANDOFF_LIBS_ss)'; else echo '$(HANDOFF_LIBS_ff)'; fi)" \
-	        DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef OUT=$(HANDOFF)/sru_$${mode}_$$corner.sdc \
-	        openroad -no_init -no_splash -threads 1 -exit views/delivered_sdc.tcl > $(HANDOFF)/sru_$${mode}_$$corner.log 2>&1 & \
+	        DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef OUT=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.sdc \
+	        openroad -no_init -no_splash -threads 1 -exit views/delivered_sdc.tcl > $(HANDOFF)/$(DESIGN)_$${mode}_$$corner.log 2>&1 & \
 	        jobs="$$jobs $$!"; \
 	    done; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	grep '^[a-z_]*: .* early .* late' $(HANDOFF)/sru_*_*.log; \
-	if [ $$status -ne 0 ]; then echo "handoff: constraints failed, see $(HANDOFF)/sru_*_*.log"; rm -f $(HANDOFF_SDCS); exit 1; fi
+	grep '^[a-z_]*: .* early .* late' $(HANDOFF_SDCS:.sdc=.log); \
+	if [ $$status -ne 0 ]; then echo "handoff: constraints failed, see $(HANDOFF)/$(DESIGN)_*_*.log"; rm -f $(HANDOFF_SDCS); exit 1; fi
 
 # The first line of each view names the script that wrote it, in place of
 # the tool's own stamp.
@@ -59,23 +60,26 @@ endef
 # Timing models, one mode and corner a session, from the delivered
 # constraints without the driving cells. With both corners loaded the fast
 # model would take the slow delays.
+# The session names a model after the top module (sru_func_ss.lib), so a
+# derivative's model is renamed after its design, library name included.
 # $(1) mode, $(2) corner
 define model_session
 @echo "handoff: $(1) timing view at $(2), log $(HANDOFF)/model_$(1)_$(2).log"
-@grep -v '^set_driving_cell' $(HANDOFF)/sru_$(1)_$(2).sdc > $(HANDOFF)/views_$(1)_$(2).sdc
+@grep -v '^set_driving_cell' $(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc > $(HANDOFF)/views_$(1)_$(2).sdc
 @HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_ODB=$(BUILD)/final.odb \
 HANDOFF_SDC=$(HANDOFF)/views_$(1)_$(2).sdc HANDOFF_SPEF=$(BUILD)/final.spef HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
 $(OPENROAD_EXE) -no_init -threads 4 -exit views/handoff.tcl > $(HANDOFF)/model_$(1)_$(2).log 2>&1 || \
 { tail -n 20 $(HANDOFF)/model_$(1)_$(2).log; exit 1; }
 @rm $(HANDOFF)/views_$(1)_$(2).sdc
+$(if $(DESIGN_SUFFIX),@sed 's/^library (sru_$(1)_$(2))/library ($(DESIGN)_$(1)_$(2))/' $(HANDOFF)/sru_$(1)_$(2).lib > $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib && rm $(HANDOFF)/sru_$(1)_$(2).lib)
 endef
 
 define model_margin
-views/model_margin.sh $(shell echo $(2) | tr a-z A-Z) $(1) $(HANDOFF)/sru_$(1)_$(2).lib $(HANDOFF)/sru_$(1)_$(2).sdc \
+views/model_margin.sh $(shell echo $(2) | tr a-z A-Z) $(1) $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc \
     $(BUILD)/final.odb $(BUILD)/final.spef $(HANDOFF)/margin_$(1)_$(2) > $(HANDOFF)/margin_$(1)_$(2).log 2>&1 || \
-    { tail -n 5 $(HANDOFF)/margin_$(1)_$(2).log; rm -f $(HANDOFF)/sru_$(1)_$(2).lib; exit 1; }
+    { tail -n 5 $(HANDOFF)/margin_$(1)_$(2).log; rm -f $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib; exit 1; }
 @cat $(HANDOFF)/margin_$(1)_$(2).log
-$(call restamp,$(HANDOFF)/sru_$(1)_$(2).lib,/* %s */,generated by views/handoff.tcl and views/model_margin.sh from the routed layout)
+$(call restamp,$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib,/* %s */,generated by views/handoff.tcl and views/model_margin.sh from the routed layout)
 endef
 
 # The abstract is written once, in the func SS session. It leaves M8 and M9
@@ -83,24 +87,24 @@ endef
 # minimum spacing from the technology LEF.
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-$(HANDOFF)/sru_func_ss.lib $(HANDOFF)/sru.lef &: $(BUILD)/final.odb $(BUILD)/final.spef $(HANDOFF)/sru_func_ss.sdc \
-    views/handoff.tcl views/abstract_grid.py views/model_margin.sh views/model_margin.py
+$(HANDOFF)/$(DESIGN)_func_ss.lib $(HANDOFF)/$(DESIGN).lef &: $(BUILD)/final.odb $(BUILD)/final.spef \
+    $(HANDOFF)/$(DESIGN)_func_ss.sdc views/handoff.tcl views/abstract_grid.py views/model_margin.sh views/model_margin.py
 	$(call model_session,func,ss)
 	python3 views/abstract_grid.py $(HANDOFF)/abstract_full.lef $(HANDOFF)/grid_shapes.txt $(HANDOFF_TECH_LEF) \
-	    $(HANDOFF)/sru.lef || { rm -f $(HANDOFF)/sru_func_ss.lib; exit 1; }
+	    $(HANDOFF)/$(DESIGN).lef || { rm -f $(HANDOFF)/$(DESIGN)_func_ss.lib; exit 1; }
 	@rm $(HANDOFF)/abstract_full.lef $(HANDOFF)/grid_shapes.txt
 	$(call model_margin,func,ss)
-	$(call restamp,$(HANDOFF)/sru.lef,# %s,generated by views/handoff.tcl and views/abstract_grid.py from the routed layout)
+	$(call restamp,$(HANDOFF)/$(DESIGN).lef,# %s,generated by views/handoff.tcl and views/abstract_grid.py from the routed layout)
 
-$(filter-out $(HANDOFF)/sru_func_ss.lib,$(HANDOFF_MODELS)): $(HANDOFF)/sru_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef \
-    $(HANDOFF)/sru_%.sdc views/handoff.tcl views/model_margin.sh views/model_margin.py
+$(filter-out $(HANDOFF)/$(DESIGN)_func_ss.lib,$(HANDOFF_MODELS)): $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb \
+    $(BUILD)/final.spef $(HANDOFF)/$(DESIGN)_%.sdc views/handoff.tcl views/model_margin.sh views/model_margin.py
 	$(call model_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 	$(call model_margin,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
-$(HANDOFF)/sru.pins: $(BUILD)/final.odb $(BUILD)/final.def views/pin_order.py
+$(HANDOFF)/$(DESIGN).pins: $(BUILD)/final.odb $(BUILD)/final.def views/pin_order.py
 	@mkdir -p $(@D)
-	python3 views/pin_order.py write $(BUILD)/final.def $@
+	python3 views/pin_order.py write $(BUILD)/final.def $@ --design $(DESIGN)
 
-$(HANDOFF)/sru.spares: $(BUILD)/final.odb $(BUILD)/final.def views/spare_list.py
+$(HANDOFF)/$(DESIGN).spares: $(BUILD)/final.odb $(BUILD)/final.def views/spare_list.py
 	@mkdir -p $(@D)
 	python3 views/spare_list.py $(BUILD)/final.def $@

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the pin order of the block from a DEF, or check a DEF and a LEF against it.
 
-    pin_order.py write DEF OUT
+    pin_order.py write DEF OUT [--design NAME]
     pin_order.py check PINS [--def DEF] [--lef LEF]
 """
 
@@ -112,11 +112,22 @@ def edge_order(rows):
     return sorted(rows, key=lambda name: (order[rows[name][0]], rows[name][2], name))
 
 
-def write(def_path, out_path):
+def header(design):
+    """First lines of a pin order file. A derivative's pins are first moved
+    from those of sru by flow/floorplan.py and later written from its routed
+    DEF, and both give the same file."""
+    if design == "sru":
+        return HEADER
+    return (f"# Pin order of {design}: every signal pin with its edge, layer, position along\n"
+            f"# the edge and size, in um. The flow places every pin from this file as fixed.\n"
+            f"# pin edge layer position width depth")
+
+
+def write(def_path, out_path, design):
     box, pins = read_def(def_path)
     rows = table(box, pins)
     with open(out_path, "w") as out:
-        print(HEADER, file=out)
+        print(header(design), file=out)
         for name in edge_order(rows):
             edge, layer, position, width, depth = rows[name]
             print(f"{name} {edge} {layer} {position:.3f} {width:.3f} {depth:.3f}", file=out)
@@ -185,6 +196,7 @@ def main():
     writer = commands.add_parser("write")
     writer.add_argument("def_path")
     writer.add_argument("out_path")
+    writer.add_argument("--design", default="sru")
     checker = commands.add_parser("check")
     checker.add_argument("pins_path")
     checker.add_argument("--def", dest="def_path")
@@ -192,7 +204,7 @@ def main():
     args = parser.parse_args()
     try:
         if args.command == "write":
-            write(args.def_path, args.out_path)
+            write(args.def_path, args.out_path, args.design)
             return 0
         return check(args.pins_path, args.def_path, args.lef_path)
     except (OSError, PinError) as error:
