@@ -43,7 +43,7 @@ export NUM_CORES ?= 8
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: all synth floorplan place cts route eco final power-sources bench model signoff handoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final power-sources bench model signoff handoff ci ci-design clean FORCE
 
 # A stamp holds the hashes of a stage's inputs and its settings. It is
 # rewritten only when they change, so make redoes a stage on a change of
@@ -246,8 +246,10 @@ include views/handoff.mk
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
 CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
-CI_STEPS = ci-function ci-formal ci-xcheck $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
-.PHONY: $(CI_STEPS)
+CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
+CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
+CI_DESIGNS = $(DESIGN_NAMES)
+.PHONY: $(CI_STEPS) ci-formal
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
@@ -286,13 +288,30 @@ ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 	$(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb equiv-layout \
 	    EQUIV_GOLDEN=$(BUILD)/place.v EQUIV_NETLIST=$(BUILD)/eco.v
 
+# Both designs run side by side, each with its layouts at the pinned thread
+# count. The unit proofs (ci-formal) hold for the 16-bank design only.
 ci:
+	@rm -rf build/ci; mkdir -p build/ci; \
+	for name in $(CI_DESIGNS); do \
+	    { $(MAKE) --no-print-directory DESIGN=$$name ci-design > build/ci/$$name.log 2>&1; \
+	      echo $$? > build/ci/$$name.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for name in $(CI_DESIGNS); do \
+	    echo "==> $$name"; cat build/ci/$$name.log; \
+	    test "$$(cat build/ci/$$name.status)" = 0 || status=1; \
+	done; \
+	for name in $(CI_DESIGNS); do echo "ci: $$name $$(tail -n 1 build/ci/$$name.log)"; done; \
+	exit $$status
+
+ci-design:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); \
 	step() { \
 	    if $(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb $$1 > $(CI_OUT)/$$1.log 2>&1; \
 	    then echo passed > $(CI_OUT)/$$1.status; else echo failed > $(CI_OUT)/$$1.status; fi; \
 	}; \
-	step ci-function & step ci-formal & step ci-xcheck & \
+	for name in $(CI_SOURCE_STEPS); do step $$name & done; \
 	if $(MAKE) --no-print-directory place > $(CI_OUT)/place.log 2>&1; then \
 	    for name in $(CI_PLACED_STEPS); do step $$name & done; \
 	else \
