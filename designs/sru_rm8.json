@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 13,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -66,10 +66,10 @@
       "+test=registers +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
-      "+test=backpressure +seed=9",
-      "+test=same_page +seed=10",
       "+test=walker +seed=11",
-      "+test=stalls +seed=12"
+      "+test=stalls +seed=12",
+      "+test=idle_half +seed=13",
+      "+test=busy_half +seed=14"
     ],
     "defines": [
       "SRU_RM_BANKS=8"

@@ -16,9 +16,17 @@ module sru_tb;
 
   localparam int SYNC_EDGES = 2;
   localparam int INIT_CYCLES = MACRO_ROWS * STACK;
-  localparam int READY_LIMIT = 270;
+  localparam int READY_LIMIT = INIT_CYCLES + 14;
   localparam int SWEEP_MARGIN = 8;
   localparam int ENABLE_MARGIN = 8;
+
+  // remap rows and walker limits
+  // Each stacked half of a remap bank has its own walker pointer and forced slot, so a sweep
+  // needs one visit per row of a half, and a half gets a visit at least every 65 cycles.
+  localparam int REMAP_ROWS = 1 << REMAP_ROW_BITS;
+  localparam int HALF_ROWS = REMAP_ROWS / STACK;
+  localparam int SWEEP_MIN_CYCLES = HALF_ROWS;
+  localparam int SWEEP_BOUND = (WALK_FORCE_CYCLES + 1) * HALF_ROWS + 512;
 
   // clocks and resets
   real period_ns = 0.847;
@@ -412,7 +420,7 @@ module sru_tb;
         end
       end
       for (int w = 0; w < 2; w++) begin
-        if (c.ways[w].state == RM_SWEEP && cycle >= longint'(c.ways[w].swept_at) + (1 << REMAP_ROW_BITS)) begin
+        if (c.ways[w].state == RM_SWEEP && cycle >= longint'(c.ways[w].swept_at) + SWEEP_MIN_CYCLES) begin
           n = c.copy();
           n.ways[w] = '0;
           n.done++;
@@ -1927,6 +1935,8 @@ module sru_tb;
       "resets": test_resets();
       "walker": test_walker();
       "stalls": test_stalls();
+      "idle_half": test_idle_half();
+      "busy_half": test_busy_half();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run(test);

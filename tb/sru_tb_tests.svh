@@ -675,7 +675,7 @@
     released = cycle;
     reg_read(12'h008, value);
     checks_reset++;
-    if (reg_ack_cycle < released + 200 && value[0]) fail("STATUS.init_done read 1 while init was still running");
+    if (reg_ack_cycle < released + INIT_CYCLES - 56 && value[0]) fail("STATUS.init_done read 1 while init was still running");
     wait_ready();
     checks_reset++;
     if (cycle - released > READY_LIMIT + 1) fail($sformatf("ports became ready %0d cycles after rst_n rose", cycle - released));
@@ -797,9 +797,9 @@
     end
     drain(30);
 
-    // one forced slot every 65 cycles for each row, and 512 cycles for the eviction, the
-    // sweep-done write and the polling interval
-    bound = 65 * (1 << REMAP_ROW_BITS) + 512;
+    // one forced slot every 65 cycles for each row of a half, and 512 cycles for the eviction,
+    // the sweep-done write and the polling interval
+    bound = SWEEP_BOUND;
 
     // probes of the live pages under new aliases in the hot bank, one issued in every cycle
     turn = 0;
@@ -824,7 +824,7 @@
       // eviction would be accepted
       if (start < 0 && evict_tag != 0 && evict_accepted.exists(evict_tag)) begin
         start = evict_accepted[evict_tag];
-        next_poll = start + (1 << REMAP_ROW_BITS);
+        next_poll = start + SWEEP_MIN_CYCLES;
       end
 
       // the L2 fills the page again until the fill is no longer refused
@@ -858,7 +858,7 @@
     key_t new_keys [$];
     swept = add_synonym_page(random_ppn());
     fill_times(page_ppn[swept], page_owner[swept], 1);
-    for (int row = 0; row < (1 << REMAP_ROW_BITS); row++) begin
+    for (int row = 0; row < REMAP_ROWS; row++) begin
       old_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
       new_keys.push_back(key_at_index(row * REMAP_BANKS + bank));
       void'(push_probe(page_ppn[swept], old_keys[row]));
@@ -890,7 +890,7 @@
     // one swept page named by every remap row
     swept = add_synonym_page(random_ppn());
     fill_times(page_ppn[swept], page_owner[swept], 1);
-    for (int index = 0; index < (REMAP_BANKS << REMAP_ROW_BITS); index++) begin
+    for (int index = 0; index < REMAP_BANKS * REMAP_ROWS; index++) begin
       old_keys.push_back(key_at_index(index));
       void'(push_probe(page_ppn[swept], old_keys[index]));
     end
@@ -984,4 +984,145 @@
     if (!counted) fail($sformatf("conflict_stalls reached only %0d in %0d cycles", stalls, cycle - start));
     drain(900);
     check_counters("stalls");
+  endtask
+
+  // a key on a row of one stacked half of a remap bank, odd or even rows only
+  function automatic key_t key_in_half(int bank, int half, int parity);
+    int row;
+    row = half * HALF_ROWS + 2 * $urandom_range(HALF_ROWS / 2 - 1) + parity;
+    return key_at_index(row * REMAP_BANKS + bank);
+  endfunction
+
+  // A sweep while lookups, and synonym installs when asked, keep one half of a remap bank busy
+  // in every cycle. The swept page is named by the odd rows of both halves, and the traffic
+  // uses the even rows of the busy half, so no install replaces a swept entry. At 16 banks the
+  // busy half is the whole bank.
+  task automatic sweep_beside_busy_half(bit installs, string what);
+    int hot;
+    int busy_half;
+    int swept;
+    int set;
+    int turn;
+    int row;
+    int live [$];
+    key_t stale_keys [$];
+    key_t refill_key;
+    key_t install_key;
+    key_t install_last [int];
+    int install_page [int];
+    key_t check_keys [$];
+    key_t check_leads [$];
+    int evict_tag;
+    int poll;
+    longint start;
+    longint next_poll;
+    bit freed;
+    logic [31:0] sweeps_before;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    watchdog_cycles = 60000;
+
+    hot = $urandom_range(REMAP_BANKS - 1);
+    busy_half = $urandom_range(STACK - 1);
+    reg_read(counter_address(EV_SWEEPS_DONE), sweeps_before);
+
+    // the swept page in reverse-map bank 0, one live page in every other bank
+    set = $urandom_range((1 << RM_SET_BITS) - 1);
+    swept = add_page(ppn_in_set(0, set), random_key(), random_key());
+    fill_times(page_ppn[swept], page_owner[swept], 1);
+    for (int bank = 1; bank < RM_BANKS; bank++) begin
+      live.push_back(add_page(ppn_in_set(bank, $urandom_range((1 << RM_SET_BITS) - 1)), random_key(), random_key()));
+      fill_times(page_ppn[live[$]], page_owner[live[$]], 1);
+    end
+
+    // swept entries in every odd row of the hot bank
+    for (row = 1; row < REMAP_ROWS; row += 2) begin
+      stale_keys.push_back(key_at_index(row * REMAP_BANKS + hot));
+      void'(push_probe(page_ppn[swept], stale_keys[$]));
+    end
+    drain(30);
+    lookups_expect(stale_keys, 1'b1, '{page_owner[swept]}, $sformatf("%s: alias before the sweep", what));
+
+    // traffic on the even rows of the busy half, the eviction after 200 cycles. A probe goes out
+    // every other cycle, so the install queue drains past the forced walker slots and no install
+    // is dropped. The waiting lookups take the cycles between installs.
+    reg_read(counter_address(EV_INSTALLS_DROPPED), dropped_before);
+    turn = 0;
+    evict_tag = 0;
+    poll = 0;
+    start = -1;
+    next_poll = 0;
+    freed = 1'b0;
+    refill_key = random_key();
+    for (int step = 0; !freed && (start < 0 || cycle - start <= SWEEP_BOUND); step++) begin
+      if (installs && step % 2 == 0 && probe_queue.size() < 2) begin
+        install_key = key_in_half(hot, busy_half, 0);
+        row = int'(remap_row_of(install_key[VPN_W +: ASID_W], install_key[VPN_W-1:0]));
+        install_last[row] = install_key;
+        install_page[row] = live[turn];
+        void'(push_probe(page_ppn[live[turn]], install_key));
+        turn = (turn + 1) % live.size();
+      end
+      for (int p = 0; p < LOOKUP_PORTS; p++) begin
+        while (lookup_queue[p].size() < 2) void'(push_lookup(p, key_in_half(hot, busy_half, 0)));
+      end
+      if (step == 200) begin
+        evict_tag = push_evict(page_ppn[swept], 1);
+        page_lines[swept] = 0;
+      end
+      if (start < 0 && evict_tag != 0 && evict_accepted.exists(evict_tag)) begin
+        start = evict_accepted[evict_tag];
+        next_poll = start + SWEEP_MIN_CYCLES;
+      end
+
+      // another page fills the swept page's ppn once the sweep has freed it
+      if (poll != 0 && fill_answer.exists(poll)) begin
+        checks_fill++;
+        if (!fill_answer[poll].victim) freed = 1'b1;
+        else if (fill_answer[poll].ppn != page_ppn[swept]) fail($sformatf("%s: fill of a page under sweep named a victim", what));
+        poll = 0;
+        next_poll = cycle + 32;
+      end
+      if (start >= 0 && poll == 0 && !freed && cycle >= next_poll) poll = push_fill(page_ppn[swept], refill_key);
+      @(posedge clk);
+    end
+    if (freed) begin
+      $display("%s: remap bank %0d half %0d busy, page freed %0d cycles after its eviction, bound %0d", what, hot,
+               busy_half, cycle - start, SWEEP_BOUND);
+    end else begin
+      fail($sformatf("%s: remap bank %0d half %0d busy, page still refused %0d cycles after its eviction, bound %0d",
+                     what, hot, busy_half, cycle - start, SWEEP_BOUND));
+    end
+    drain(30);
+    reg_read(counter_address(EV_INSTALLS_DROPPED), dropped_after);
+    $display("%s: %0d installs dropped during the sweep", what, dropped_after - dropped_before);
+    wait_sweeps_done(sweeps_before + 1, what);
+
+    // no swept entry may answer once the slot holds another page
+    if (!freed) fill_expect(page_ppn[swept], refill_key, 1'b0, page_ppn[swept], $sformatf("%s: fill after the sweep", what));
+    lookups_expect(stale_keys, 1'b0, '{'0}, $sformatf("%s: alias of the swept page after its slot was refilled", what));
+
+    // the last install to each row stays
+    foreach (install_last[r]) begin
+      check_keys.push_back(install_last[r]);
+      check_leads.push_back(page_owner[install_page[r]]);
+    end
+    if (check_keys.size() > 0) lookups_expect(check_keys, 1'b1, check_leads, $sformatf("%s: install beside the walker", what));
+
+    // last, since its install may land on any row
+    probe_expect(page_ppn[swept], page_owner[swept], 1'b1, refill_key, $sformatf("%s: probe of the refilled page", what));
+  endtask
+
+  // lookups and installs on one half while the walker works the other
+  task automatic test_idle_half();
+    sweep_beside_busy_half(1'b1, "idle half");
+    drain(900);
+    check_counters("idle half");
+  endtask
+
+  // lookups on one half only, so the other half is free in every cycle
+  task automatic test_busy_half();
+    sweep_beside_busy_half(1'b0, "busy half");
+    drain(900);
+    check_counters("busy half");
   endtask
