@@ -462,6 +462,74 @@ more than about 1.3% of probes are answered synonym. Every run met 2.6 at a
 at 5 or 10. The sign-off run of the testbench, built with Verilator, draws
 other random traffic and gave 3.276 and 2.671 for seed 1 at 1%.
 
+Throughput at 8 reverse-map banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``sru_rm8`` must sustain at least 2.5 lookups and 2.4
+reverse-map operations a cycle on the same workload, with the same lookup
+latency of 6 cycles. The table gives the workload run of the testbench at
+both sizes, built with Verilator from one bench and the RTL of commit
+5872651, which has the stacked-half rules, as the mean and range of seeds 1
+to 3. The lookup latency was 6 cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+synonym_pct``
+     - Lookups a cycle, 16
+     - Lookups a cycle, 8
+     - Reverse-map operations a cycle, 16
+     - Reverse-map operations a cycle, 8
+     - Sweep place waits, 16
+     - Sweep place waits, 8
+     - Places held, 16
+     - Places held, 8
+   * - 0
+     - 3.268 (3.255 to 3.275)
+     - 2.636 (2.627 to 2.647)
+     - 2.751 (2.706 to 2.781)
+     - 2.499 (2.490 to 2.505)
+     - 152
+     - 4
+     - 1.7
+     - 1.0
+   * - 1
+     - 3.272 (3.268 to 3.276)
+     - 2.615 (2.598 to 2.634)
+     - 2.694 (2.671 to 2.723)
+     - 2.498 (2.495 to 2.502)
+     - 389
+     - 12
+     - 2.7
+     - 1.0
+   * - 2
+     - 3.258 (3.252 to 3.264)
+     - 2.599 (2.589 to 2.614)
+     - 2.675 (2.627 to 2.752)
+     - 2.490 (2.486 to 2.497)
+     - 468
+     - 93
+     - 2.8
+     - 1.8
+   * - 5
+     - 3.260 (3.253 to 3.269)
+     - 2.600 (2.576 to 2.617)
+     - 2.548 (2.522 to 2.580)
+     - 2.431 (2.425 to 2.436)
+     - 1,090
+     - 492
+     - 3.9
+     - 3.1
+
+Both figures meet the derivative's targets at every rate. Lookups stay close
+to the model's 2.617. The reverse-map operations are bound by bank
+conflicts, with about 2,000 L2 conflict stalls in the window against about
+840 at 16, and the sweep places cost little, because a walker that uses the
+idle half of each remap bank frees a place about as fast as at 16. Without
+the stacked rules the same runs gave 2.09 to 2.41 operations, with about 5.5
+places held and the eviction port waiting for a place in nearly half of the
+cycles from 1% on (run r29).
+
 Obligations of the neighbours
 -----------------------------
 
