@@ -283,7 +283,10 @@ while the free places exceed its evictions in flight, and an eviction that
 starts no sweep returns its place. The walker clears every remap entry whose
 slot matches a valid place. When a place is freed, no remap entry points to
 its slot, and the sweep-done writer has written the reverse-map entry FREE.
-A sweep ends within about 16,640 cycles even under saturating lookups.
+A sweep ends within 65 x 256 + 512 = 17,152 cycles even under saturating
+lookups, at both sizes. At 8 reverse-map banks each half of a remap bank
+(row bit 8) has its own walker, which is granted when no lookup, install or
+clear uses that half, so the two halves are walked in parallel.
 
 Ordering
 --------
@@ -337,7 +340,9 @@ operation to the same page.
    * - lookups, installs, the walker and a flush at one remap bank
      - Init and flush first, then installs, then lookups in round robin,
        then the walker. After 64 cycles without a slot the walker goes
-       ahead of installs and lookups.
+       ahead of installs and lookups. At 8 reverse-map banks this holds for
+       each half of the bank, with its own walker and its own count, and a
+       forced walker holds back only the lookups and installs of its half.
    * - a CTRL write and traffic
      - The new enables take effect in the ``clk`` domain within 4 ``clk``
        cycles after the ``reg_clk`` edge that writes CTRL. Operations in that

@@ -285,8 +285,10 @@ After ``rst_n`` is released, ``sru_init`` writes zero to every row of all
 40 macros in parallel, in 256 cycles (512 at ``RM_BANKS`` = 8). The remap
 flush clears every remap row in the same way, one row a cycle in each remap
 bank, in ``2^REMAP_ROW_BITS`` = 256 cycles (512 at 8). A sweep needs 256 row
-visits in every remap bank. With lookups saturating a bank, the walker takes
-a forced slot every 65 cycles, so a sweep ends within about 16,640 cycles.
+visits in every remap bank, and at 8 in each half of it, where the two halves
+are walked in parallel. With lookups saturating a bank, the walker takes a
+forced slot every 65 cycles, so a sweep ends within about 16,640 cycles (the
+bench's bound adds 512 cycles for the place and the done write).
 
 Throughput and sizing
 ---------------------
