@@ -14,8 +14,11 @@ the block specification, runs r21 and r23 and the libraries. Rows R16 to
 R20 come from a review of a trial top that would hold the block through its
 views. R16 to R18 showed that such a top cannot test the views as planned,
 so it was not built, and R19 and R20 are gaps in the views that were
-closed. Every fix is part of the specification (the block specification and the
-interface specification).
+closed. Rows R21 to R25 come from a review of the derivative at
+``RM_BANKS`` = 8, read against the requirements and the 16-bank design,
+hunting faults in ordinary operation, at limits and mode changes and
+against the budgets. Every fix is part of the specification (the block
+specification and the interface specification).
 
 Bench runs are the testbench tests of the same name, and the two Murphi
 models run under ``make model``. Runs r5 to r17 are the layout and sign-off
@@ -213,6 +216,59 @@ the runs and in the sign-off report, not here.
        one corner a session and checked as the function models are.
      - ``make check-model-shift-ss`` and ``check-model-shift-ff``, fault
        ``model_shift_setup_arc_longer``
+   * - R21
+     - At ``RM_BANKS`` = 8, with fills, evictions and probes all taking a
+       write-buffer credit, the throughput model gives 2.25 reverse-map
+       operations a cycle. The bench reads 1% to 3% under the model, and the
+       model leaves out sweep-done writes and sweep-place waits, so the
+       bench would land near 2.2 against the 2.4 required.
+     - high
+     - The model at 8 takes the stacked rules and the workload's sweep rate
+       first and must give at least 2.48 before the RTL changes, else a third
+       buffer entry or out-of-order issue at 8. Probes keep their credit,
+       because a synonym probe must set has_remap.
+     - throughput model at 8 (``make model``), bench ``workload`` at 8
+       (run r29), sign-off goal ``bench_reverse_ops_per_cycle`` of
+       ``sru_rm8``
+   * - R22
+     - With the walker in the idle half and one registered select, a lookup
+       reads row 12 (half 0) while the walker reads row 300 (half 1). The
+       sweep-set check sees only row 12, so row 300 keeps a remap entry to a
+       slot that is freed and refilled, and a later lookup is answered with
+       the wrong leading page. With an install to half 1 and no lookup, the
+       walker and the install share one single-port macro.
+     - high
+     - Each half has its own enable, row, write data and sweep-set check on
+       its own read data. Its walker pointer advances only after a checked
+       read, and a half is idle only with no granted access of any kind
+       (lookup, install, sweep clear).
+     - bench ``idle_half`` at 8, the RTL assertion of one access a half a
+       cycle, ``model/sru_bank_pipeline.m`` with the stacked rules
+   * - R23
+     - The forced walker slot counts cycles per bank. Lookups that keep half
+       0 busy leave half 1 to the walker every cycle, so the 64-cycle bound
+       never fires, half 0 is never visited, every sweep waits and all 8
+       places fill within about 1,600 cycles.
+     - medium
+     - The 64-cycle count is kept for each half, and the bench's sweep bound
+       is derived from the per-half walker.
+     - bench ``busy_half`` at 8
+   * - R24
+     - The column 6 pair of a reverse-map bank at 8 has its halves on
+       opposite spines, about 120 um apart rather than the 40 um budgeted,
+       so about 70 ps of wire against about 24 ps.
+     - low
+     - The budget takes 120 um for that pair, and its select, update logic
+       and write buffer are placed at the south spine between the halves.
+     - placed timing of that bank in the derivative's first layout
+   * - R25
+     - Building and signing off both designs side by side runs out of
+       memory: a whole sign-off took about 36 GB at 90,000 cells, on a
+       48 GB machine.
+     - medium
+     - The two sign-off runs go one after the other. Only the layouts share
+       the machine, at pinned thread counts.
+     - the release run of both designs, CI time recorded
    * - S1
      - A remap entry outlives a change of its own page's translation, so a
        lookup redirects to a leader that no longer maps to the same page.

@@ -288,7 +288,7 @@ bank, in ``2^REMAP_ROW_BITS`` = 256 cycles (512 at 8). A sweep needs 256 row
 visits in every remap bank, and at 8 in each half of it, where the two halves
 are walked in parallel. With lookups saturating a bank, the walker takes a
 forced slot every 65 cycles, so a sweep ends within about 16,640 cycles (the
-bench's bound adds 512 cycles for the place and the done write).
+bench's bound adds 512 cycles for the eviction, the sweep-done write and its polling).
 
 Throughput and sizing
 ---------------------
