@@ -43,7 +43,7 @@ export NUM_CORES ?= 8
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK))
 
-.PHONY: all synth floorplan place cts route eco final power-sources bench model signoff handoff ci ci-design clean FORCE
+.PHONY: all synth floorplan place cts route eco final power-sources bench model signoff signoff-design handoff ci ci-design clean FORCE
 
 # A stamp holds the hashes of a stage's inputs and its settings. It is
 # rewritten only when they change, so make redoes a stage on a change of
@@ -226,13 +226,28 @@ model:
 include checks/checks.mk
 
 # SIGNOFF_FLAGS=--release for a release
-# The placed netlist is the golden of the layout equivalence fault.
-signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/place.v
+# Both designs are built, their layouts side by side at the pinned thread
+# count, and then signed off one after the other, since a whole sign-off
+# takes about 36 GB.
+signoff:
+	@mkdir -p build; status=0; \
+	for name in $(DESIGN_NAMES); do \
+	    $(MAKE) --no-print-directory DESIGN=$$name build/$$name/final.odb build/$$name/place.v \
+	        > build/layout-$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for name in $(DESIGN_NAMES); do \
+	    $(MAKE) --no-print-directory DESIGN=$$name signoff-design || status=1; \
+	done; \
+	exit $$status
+
+# one design; the placed netlist is the golden of the layout equivalence fault
+signoff-design: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/place.v
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory formal || status=1; \
+	$(if $(DESIGN_SUFFIX),,$(MAKE) --no-print-directory formal || status=1;) \
 	exit $$status
 
 # hand-off views from the final database
