@@ -392,3 +392,61 @@ longer. In the workload runs it was not ready in about 10% of cycles with no
 probes under another page and in 46% with 10% of them. The figures, the
 counts behind them, their cause and the runs that produced them are given in
 the interface specification, section Throughput and synonym rate.
+
+Derivative ``sru_rm8``
+----------------------
+
+``sru_rm8`` is the same unit built with 8 reverse-map banks (block
+specification, Derivative at 8 reverse-map banks). It is a hard block of
+its own with the ports, clocks, modes, port budgets, layers, grid and pin
+order by edge of ``sru``, on an outline of 354.132 x 312.120 um
+(110,532 um2, aspect 1.135). Its views carry its design name
+(``sru_rm8.lef``, ``sru_rm8_{func,shift}_{ss,ff}.lib`` and ``.sdc``,
+``sru_rm8.pins``, ``sru_rm8.spares``, and the built ``sru_rm8.gds``,
+``.v`` and ``.spef``) and are checked as those of ``sru`` are. The cell in
+them is named ``sru`` as well, so a chip takes one of the two blocks and
+never both in one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place, along the edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - south spine mouth, y = 84.88 to 113.48 um
+     - ``lookup0_*``, ``lookup1_*``
+     - 242
+     - M4 (156), M6 (86)
+   * - west
+     - north spine mouth, y = 199.40 to 224.84 um
+     - ``lookup2_*``, ``lookup3_*``, ``replay_*``
+     - 304
+     - M4 (194), M6 (110)
+   * - east
+     - south spine mouth, y = 110.86 to 113.48 um
+     - ``evict_*``
+     - 43
+     - M4 (28), M6 (15)
+   * - east
+     - north spine mouth, y = 199.38 to 227.15 um
+     - ``fill_*``, ``probe_*``
+     - 286
+     - M4 (177), M6 (109)
+   * - south
+     - x = 154.33 to 199.74 um
+     - ``clk`` (x = 177.04 um), ``reg_clk``, resets, register port, scan
+     - 108
+     - M5
+
+The M8 and M9 straps keep the offsets of ``sru`` from the block's origin:
+VSS at 3.0 + 12.5n um (M8 3.0 to 303.0, M9 3.0 to 353.0) and VDD at
+9.25 + 12.5n um (M8 9.25 to 309.25, M9 9.25 to 346.75). The block's origin
+must lie on the same 12.5 um period.
+
+The derivative sustains at least 2.5 lookups and 2.4 reverse-map operations
+a cycle on the testbench's workload, against 3.0 and 2.6 for ``sru``, with
+the same 6-cycle lookup latency (interface specification, Throughput at 8
+reverse-map banks).

@@ -16,3 +16,20 @@ sru,setup_slack_ns,0.013393
 sru,synth_cells,85253
 sru,timed_endpoints,75628
 sru,wire_length_um,1.32519e+06
+sru_rm8,bench_lookup_latency_cycles,6
+sru_rm8,bench_lookups_per_cycle,2.598
+sru_rm8,bench_reverse_ops_per_cycle,2.496
+sru_rm8,cell_area_um2,11680.8
+sru_rm8,core_area_um2,110532
+sru_rm8,die_area_um2,110532
+sru_rm8,die_aspect_ratio,1.1346
+sru_rm8,excepted_endpoints,300
+sru_rm8,exceptions,18
+sru_rm8,hold_slack_ns,0.004905
+sru_rm8,max_delays_ns,10.847
+sru_rm8,period_ns,0.847
+sru_rm8,power_mw,178.224
+sru_rm8,setup_slack_ns,0.016484
+sru_rm8,synth_cells,63249
+sru_rm8,timed_endpoints,59414
+sru_rm8,wire_length_um,1.04093e+06
