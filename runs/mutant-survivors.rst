@@ -283,3 +283,60 @@ to see it. Its answer is the unit proof ``formal-arbiter-fair``
 bank 12 that a waiting port loses to each other port at most once, and
 which fails on ``tests/cases/mutant_110.patch``. Sign-off cannot read it, so
 its mutant check still lists 28, 99, 102 and 110.
+
+Draw after the stacked-half rules
+---------------------------------
+
+The stacked-half rules rewrote the walker code that both sizes share (a
+walker per remap macro in place of one per bank), so the draw moved at 16
+banks too, though the 16-bank netlist did not change. The bench of this
+release gave at 16 banks (``signoff run signoff/sru.toml --only
+lock,design,bench,coverage,mutants``) 28 of 30 caught and 16 of 20 in
+control logic, and at 8 banks (run r30e) 27 of 30 and 15 of 20. Both pass
+the bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Size
+     - Change
+     - Answer
+   * - 25 at 16, 21 at 8
+     - both
+     - bypass select ``source[1]`` of reverse-map bank 3 stuck at 0
+     - the earlier mutant 28, unit proof ``mutant-proof-28``
+   * - 101 at 16, 102 at 8
+     - both
+     - ``probe_sent`` without its reset
+     - the earlier mutant 100 (later 99), unit proof ``mutant-proof-100``
+   * - 104 at 16, 105 at 8
+     - both
+     - a bit of the next init row inverted, so init visits the rows in
+       another order
+     - the earlier mutant 103 (later 102), unit proof ``mutant-proof-103``
+   * - 11
+     - both
+     - bit 5 of walker 1's wait count inverted where it increments
+     - none yet
+   * - 91 at 16, 93 at 8
+     - both
+     - a place's visit count for a walker advancing with the place complete
+     - none yet
+   * - 99 at 16, 101 at 8
+     - both
+     - a walker's wait count cleared by a stuck ``walk_done``
+     - none yet
+   * - 19
+     - 8
+     - bit 7 of the next issue row of half 1's walker in remap bank 0 stuck
+       at 0
+     - none yet
+   * - 92
+     - 8
+     - the init row's half test inverted for half 0 of reverse-map bank 7
+     - none yet
+
+The last five came with the new draw and have neither a better test nor a
+proof. Most sit in the walker's wait and visit counters, whose effect shows
+only as a longer sweep inside the bench's bound.
