@@ -321,11 +321,13 @@ the bars.
      - none yet
    * - 91 at 16, 93 at 8
      - both
-     - a place's visit count for a walker advancing with the place complete
+     - place 3's visit count advancing in every cycle, so the place can
+       complete after 256 cycles without every row visited
      - none yet
    * - 99 at 16, 101 at 8
      - both
-     - a walker's wait count cleared by a stuck ``walk_done``
+     - walker 7's wait count cleared in every cycle, so its forced slot
+       never comes
      - none yet
    * - 19
      - 8
