@@ -13,9 +13,9 @@ MUTANT_BUDGET_S ?= 3600
 # designs of a proof therefore hold the address at 0 while the chip enable is
 # low, and the write data at 0 while no write is enabled, as the macro model
 # reads neither then.
-mask_macro_pins = perl -0pi -e 's/\.addr_in\(row\[7:0\]\)/.addr_in(macro_enable[k] ? row[7:0] : 8\x27d0)/; \
-    s/\.we_in\(write\)/.we_in(macro_enable[k] \& write)/; \
-    s/\.wd_in\(write_data\)/.wd_in(macro_enable[k] \& write ? write_data : 128\x27d0)/' $(1)/rtl/sru_sram.sv \
+mask_macro_pins = perl -0pi -e 's/\.addr_in\(row\[k\]\)/.addr_in(macro_enable[k] ? row[k] : 8\x27d0)/; \
+    s/\.we_in\(write\[k\]\)/.we_in(macro_enable[k] \& write[k])/; \
+    s/\.wd_in\(write_data\[k\]\)/.wd_in(macro_enable[k] \& write[k] ? write_data[k] : 128\x27d0)/' $(1)/rtl/sru_sram.sv \
     && grep -q 'addr_in(macro_enable' $(1)/rtl/sru_sram.sv
 
 mutant_rtl = $(foreach file,$(RTL_FILES),$(1)/$(file))
