@@ -252,7 +252,9 @@ the runs and in the sign-off report, not here.
      - medium
      - The 64-cycle count is kept for each half, and the bench's sweep bound
        is derived from the per-half walker.
-     - bench ``busy_half`` at 8
+     - bench ``busy_half`` at 8: the first walker slot in a saturated half
+       within 130 cycles, which ``tests/cases/stack_force_per_bank.patch``
+       misses (334 cycles)
    * - R24
      - The column 6 pair of a reverse-map bank at 8 has its halves on
        opposite spines, about 120 um apart rather than the 40 um budgeted,

@@ -284,7 +284,9 @@ starts no sweep returns its place. The walker clears every remap entry whose
 slot matches a valid place. When a place is freed, no remap entry points to
 its slot, and the sweep-done writer has written the reverse-map entry FREE.
 A sweep ends within 65 x 256 + 512 = 17,152 cycles even under saturating
-lookups, at both sizes. At 8 reverse-map banks each half of a remap bank
+lookups, at both sizes. Where every row of a saturated half holds an entry
+to clear, the clear of a row waits for the next forced slot, each row takes
+67 cycles, and the sweep ends within 67 x 256 + 512 = 17,664 cycles. At 8 reverse-map banks each half of a remap bank
 (row bit 8) has its own walker, which is granted when no lookup, install or
 clear uses that half, so the two halves are walked in parallel.
 

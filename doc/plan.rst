@@ -814,7 +814,12 @@ them.
 
 With the lookups of one half saturated, the walker of that half takes one
 forced slot every 65 cycles, so a sweep ends within 65 x 256 + 512 =
-17,152 cycles at both sizes. The other half is visited in idle cycles in
+17,152 cycles at both sizes. A forced slot holds the half until the check
+of its row, four cycles, and the walker reads a row in each of them, so a
+sweep with nothing to clear ends far sooner (about 4,570 cycles). A row
+whose entry must be cleared waits for the next forced slot for its clear and
+takes 67 cycles, so a sweep in which every row must be cleared ends within
+67 x 256 + 512 = 17,664 cycles. The other half is visited in idle cycles in
 parallel, and at least 256 cycles after the place is taken.
 
 The write buffer has two entries. A third entry at 8 banks is a build
