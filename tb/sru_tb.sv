@@ -22,11 +22,22 @@ module sru_tb;
 
   // remap rows and walker limits
   // Each stacked half of a remap bank has its own walker pointer and forced slot, so a sweep
-  // needs one visit per row of a half, and a half gets a visit at least every 65 cycles.
+  // needs one visit per row of a half, and a half that has waited 64 cycles takes a forced slot.
   localparam int REMAP_ROWS = 1 << REMAP_ROW_BITS;
   localparam int HALF_ROWS = REMAP_ROWS / STACK;
   localparam int SWEEP_MIN_CYCLES = HALF_ROWS;
   localparam int SWEEP_BOUND = (WALK_FORCE_CYCLES + 1) * HALF_ROWS + 512;
+
+  // A row whose entry must be cleared ends its forced slot at the check of the row before it, so
+  // its clear waits for the next forced slot and the row costs three cycles more.
+  localparam int CLEAR_SWEEP_BOUND = (WALK_FORCE_CYCLES + 3) * HALF_ROWS + 512;
+
+  // A forced slot holds its half for four cycles, until the check of its row restarts the count,
+  // and the walker reads one row in each of them. A sweep with nothing to clear therefore
+  // needs a quarter as many forced slots as a half has rows.
+  localparam int FORCED_ROWS = 4;
+  localparam int FIRST_SLOT_LIMIT = 2 * (WALK_FORCE_CYCLES + 1);
+  localparam int CLEAN_SWEEP_LIMIT = HALF_ROWS / FORCED_ROWS * (WALK_FORCE_CYCLES + FORCED_ROWS + 3) + 128;
 
   // clocks and resets
   real period_ns = 0.847;
@@ -1142,6 +1153,11 @@ module sru_tb;
 
   force_t due_eviction;
 
+  // edges without a lookup response while the tests keep one remap bank saturated
+  bit lookup_answered;
+  bit gap_watch = 1'b0;
+  longint lookup_gaps [$];
+
   // registered copy of rst_n for the init count
   // It samples rst_n at the same edge as the first synchronizer stage, so a simulator that takes
   // a release on a clk edge as before or after that edge does so for both.
@@ -1192,9 +1208,14 @@ module sru_tb;
       if (fill_rsp_valid && fill_rsp_ready) take_fill_response();
       if (probe_rsp_valid && probe_rsp_ready) take_probe_response();
       if (replay_valid && replay_ready) take_replay();
+      lookup_answered = 1'b0;
       for (int p = 0; p < LOOKUP_PORTS; p++) begin
-        if (lookup_rsp_valid[p] && lookup_rsp_ready[p]) take_lookup_response(p);
+        if (lookup_rsp_valid[p] && lookup_rsp_ready[p]) begin
+          take_lookup_response(p);
+          lookup_answered = 1'b1;
+        end
       end
+      if (gap_watch && !lookup_answered) lookup_gaps.push_back(cycle);
 
       // accepted requests
       if (fill_req_valid && fill_req_ready) take_fill_request();

@@ -1113,9 +1113,133 @@
     probe_expect(page_ppn[swept], page_owner[swept], 1'b1, refill_key, $sformatf("%s: probe of the refilled page", what));
   endtask
 
+  // A sweep while waiting lookups hold one half of a remap bank in every cycle and nothing
+  // else runs. The swept page names no remap row, or with clears set every row of the busy
+  // half. Each edge without a lookup response is a slot that the walker took in the busy half.
+  task automatic sweep_in_saturated_half(bit clears, longint limit, string what);
+    int hot;
+    int busy_half;
+    int set;
+    int swept;
+    int live;
+    key_t synonym_key;
+    key_t stale_keys [$];
+    key_t refill_key;
+    int evict_tag;
+    int poll;
+    int early_gaps;
+    int slots;
+    longint start;
+    longint next_poll;
+    longint first_slot;
+    bit freed;
+    logic [31:0] sweeps_before;
+
+    hot = $urandom_range(REMAP_BANKS - 1);
+    busy_half = $urandom_range(STACK - 1);
+    reg_read(counter_address(EV_SWEEPS_DONE), sweeps_before);
+
+    // the swept page in reverse-map bank 0, a live page in bank 1
+    do set = $urandom_range((1 << RM_SET_BITS) - 1); while (sets.exists(set));
+    swept = add_page(ppn_in_set(0, set), random_key(), random_key());
+    fill_times(page_ppn[swept], page_owner[swept], 1);
+    do set = $urandom_range((1 << RM_SET_BITS) - 1); while (sets.exists((1 << RM_SET_BITS) + set));
+    live = add_page(ppn_in_set(1, set), random_key(), random_key());
+    fill_times(page_ppn[live], page_owner[live], 1);
+
+    // A synonym probe marks the page for a sweep. Without clears a live install then takes
+    // the alias row, so no remap row names the swept slot.
+    synonym_key = key_at_index(busy_half * HALF_ROWS * REMAP_BANKS + hot);
+    probe_expect(page_ppn[swept], synonym_key, 1'b1, page_owner[swept], $sformatf("%s: synonym probe", what));
+    if (clears) begin
+      for (int row = busy_half * HALF_ROWS; row < (busy_half + 1) * HALF_ROWS; row++) begin
+        stale_keys.push_back(key_at_index(row * REMAP_BANKS + hot));
+        void'(push_probe(page_ppn[swept], stale_keys[$]));
+      end
+    end else begin
+      stale_keys.push_back(synonym_key);
+      probe_expect(page_ppn[live], key_at_index(busy_half * HALF_ROWS * REMAP_BANKS + hot), 1'b1, page_owner[live],
+                   $sformatf("%s: install over the alias row", what));
+    end
+    drain(30);
+    if (clears) lookups_expect(stale_keys, 1'b1, '{page_owner[swept]}, $sformatf("%s: alias before the sweep", what));
+    else lookups_expect(stale_keys, 1'b0, '{'0}, $sformatf("%s: replaced alias", what));
+
+    evict_tag = 0;
+    poll = 0;
+    start = -1;
+    next_poll = 0;
+    freed = 1'b0;
+    refill_key = random_key();
+    lookup_gaps.delete();
+    for (int step = 0; !freed && (start < 0 || cycle - start <= limit + 1000); step++) begin
+      for (int p = 0; p < LOOKUP_PORTS; p++) begin
+        while (lookup_queue[p].size() < 2) void'(push_lookup(p, key_in_half(hot, busy_half, $urandom_range(1))));
+      end
+      if (step == 100) gap_watch = 1'b1;
+      if (step == 200) begin
+        evict_tag = push_evict(page_ppn[swept], 1);
+        page_lines[swept] = 0;
+      end
+      if (start < 0 && evict_tag != 0 && evict_accepted.exists(evict_tag)) begin
+        start = evict_accepted[evict_tag];
+        next_poll = start + SWEEP_MIN_CYCLES;
+      end
+
+      // Fill the slot again 8 cycles after each refusal, which keeps the end of the sweep
+      // within about 16 cycles and leaves the bank to the sweep-done write.
+      if (poll != 0 && fill_answer.exists(poll)) begin
+        checks_fill++;
+        if (!fill_answer[poll].victim) freed = 1'b1;
+        else if (fill_answer[poll].ppn != page_ppn[swept]) fail($sformatf("%s: fill of a page under sweep named a victim", what));
+        poll = 0;
+        next_poll = cycle + 8;
+      end
+      if (start >= 0 && poll == 0 && !freed && cycle >= next_poll) poll = push_fill(page_ppn[swept], refill_key);
+      @(posedge clk);
+    end
+    gap_watch = 1'b0;
+
+    // slots taken in the busy half, the first of them against the forced-slot limit
+    early_gaps = 0;
+    slots = 0;
+    first_slot = -1;
+    foreach (lookup_gaps[i]) begin
+      if (lookup_gaps[i] <= start) early_gaps++;
+      else begin
+        slots++;
+        if (first_slot < 0) first_slot = lookup_gaps[i] - start;
+      end
+    end
+    $display("%s: remap bank %0d half %0d saturated, %0d idle edges before the eviction, %0d after it, the first %0d cycles after it",
+             what, hot, busy_half, early_gaps, slots, first_slot);
+    checks_lookup++;
+    if (early_gaps > 0) fail($sformatf("%s: %0d edges without a lookup response before the sweep", what, early_gaps));
+    if (first_slot < 0 || first_slot > FIRST_SLOT_LIMIT) begin
+      fail($sformatf("%s: first walker slot in the busy half %0d cycles after the eviction, limit %0d", what, first_slot,
+                     FIRST_SLOT_LIMIT));
+    end
+
+    checks_fill++;
+    if (freed) begin
+      $display("%s: page freed %0d cycles after its eviction, limit %0d", what, cycle - start, limit);
+      if (cycle - start > limit) fail($sformatf("%s: page freed %0d cycles after its eviction, limit %0d", what,
+                                                cycle - start, limit));
+    end else begin
+      fail($sformatf("%s: page still refused %0d cycles after its eviction, limit %0d", what, cycle - start, limit));
+    end
+    drain(30);
+    wait_sweeps_done(sweeps_before + 1, what);
+    if (!freed) fill_expect(page_ppn[swept], refill_key, 1'b0, page_ppn[swept], $sformatf("%s: fill after the sweep", what));
+    lookups_expect(stale_keys, 1'b0, '{'0}, $sformatf("%s: alias after the sweep", what));
+  endtask
+
   // lookups and installs on one half while the walker works the other
   task automatic test_idle_half();
     sweep_beside_busy_half(1'b1, "idle half");
+    drain(900);
+    watchdog_cycles = 90000;
+    sweep_in_saturated_half(1'b1, CLEAR_SWEEP_BOUND, "saturated half with clears");
     drain(900);
     check_counters("idle half");
   endtask
@@ -1123,6 +1247,9 @@
   // lookups on one half only, so the other half is free in every cycle
   task automatic test_busy_half();
     sweep_beside_busy_half(1'b0, "busy half");
+    drain(900);
+    watchdog_cycles = 90000;
+    sweep_in_saturated_half(1'b0, CLEAN_SWEEP_LIMIT, "saturated half");
     drain(900);
     check_counters("busy half");
   endtask
