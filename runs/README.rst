@@ -328,6 +328,78 @@ A record of each run that decided something follows the table.
      - 0
      - 15,477 (sign-off; 62.5% with macros)
      - `r28-release.rst`_
+   * - r29
+     - bench workload at 8 and 16 banks, synonym rates 0 to 5%, seeds 1
+       to 3, before and after the stacked-half rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29-workload-at-8.rst`_
+
+The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GR overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - r30a
+     - trial synthesis at 8 banks, before the stacked-half rules; 59,315
+       cells
+     - -140.5
+     - -14.7
+     - n/a
+     - n/a
+     - n/a
+     - 8,542
+     - `r30-derivative-layout.rst`_
+   * - r30b
+     - final, outline 350.7 x 312.1 um, bank 7 fenced in the south spine
+     - +20.4 (OpenROAD)
+     - 0
+     - +4.7 (OpenROAD, FF)
+     - 1 track
+     - 0
+     - not recorded
+     - `r30-derivative-layout.rst`_
+   * - r30c
+     - r30b without the fence; final
+     - +31.9 (OpenROAD)
+     - 0
+     - +5.3 (OpenROAD, FF)
+     - 2 edges
+     - 0
+     - not recorded
+     - `r30-derivative-layout.rst`_
+   * - r30d
+     - r30c with the stacked-half rules; final
+     - +23.2 (OpenROAD)
+     - 0
+     - +5.2 (OpenROAD, FF)
+     - 1 track
+     - 0
+     - not recorded
+     - `r30-derivative-layout.rst`_
+   * - r30e
+     - outline fixed at 354.1 x 312.1 um; final, then a whole sign-off
+       with --record, SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 1 track
+     - 0
+     - 11,681 (sign-off)
+     - `r30-derivative-layout.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -344,3 +416,5 @@ A record of each run that decided something follows the table.
 .. _r26-release.rst: r26-release.rst
 .. _r27-estimates-and-extraction.rst: r27-estimates-and-extraction.rst
 .. _r28-release.rst: r28-release.rst
+.. _r29-workload-at-8.rst: r29-workload-at-8.rst
+.. _r30-derivative-layout.rst: r30-derivative-layout.rst
