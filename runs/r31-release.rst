@@ -177,5 +177,7 @@ Both designs against r28
      - 1 track on 1 edge at global route, 0
 
 The release run ended at 03:02, 2 hours 29 minutes after it started, with
-no failed check. The two sign-off runs took about 75 and 46 minutes, the
-layouts side by side 7 minutes.
+no failed check. The layouts side by side took 7 minutes, the views,
+sign-off, own checks and proofs of ``sru`` 74 minutes (00:40 to 01:54), and
+those of ``sru_rm8`` 68 minutes, whose last 14 shared the machine with the
+CI run.
