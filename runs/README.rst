@@ -338,6 +338,16 @@ A record of each run that decided something follows the table.
      - n/a
      - n/a
      - `r29-workload-at-8.rst`_
+   * - r31
+     - release 1.4 from an empty build folder, both designs; r28's layout
+       byte for byte; whole sign-off with --release, SIGNOFF PASS
+     - +13.4 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 15,477 (sign-off)
+     - `r31-release.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -400,6 +410,16 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
      - 0
      - 11,681 (sign-off)
      - `r30-derivative-layout.rst`_
+   * - r31
+     - release 1.4, both designs; r30e's layout byte for byte; whole
+       sign-off with --release, SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 1 track
+     - 0
+     - 11,681 (sign-off)
+     - `r31-release.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -418,3 +438,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r28-release.rst: r28-release.rst
 .. _r29-workload-at-8.rst: r29-workload-at-8.rst
 .. _r30-derivative-layout.rst: r30-derivative-layout.rst
+.. _r31-release.rst: r31-release.rst
