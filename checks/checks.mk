@@ -1,4 +1,8 @@
-CHECKS_OUT ?= $(if $(DESIGN_SUFFIX),$(BUILD)/checks,build/checks)
+# A design's checks write to its own folder, also when a make of the other
+# design has exported its folder, since CI runs both side by side.
+ifneq ($(origin CHECKS_OUT),command line)
+CHECKS_OUT = $(if $(DESIGN_SUFFIX),$(BUILD)/checks,build/checks)
+endif
 CHECK_RTL_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
 CHECK_PLACED_DEF ?= $(BUILD)/place.def
