@@ -181,3 +181,24 @@ no failed check. The layouts side by side took 7 minutes, the views,
 sign-off, own checks and proofs of ``sru`` 74 minutes (00:40 to 01:54), and
 those of ``sru_rm8`` 68 minutes, whose last 14 shared the machine with the
 CI run.
+
+CI
+--
+
+``make ci`` runs 19 steps, 10 for ``sru`` and 9 for ``sru_rm8``, side by
+side. On a fresh clone of the release commit 3e7e126 with an empty HOME,
+started at 02:48 while the release run finished its last checks, 14 steps
+passed and one failed before the run was stopped at 03:04, with the two
+function steps and the two layout steps still running. The failed step was
+the X check of ``sru_rm8``:
+
+::
+
+    FAIL xcheck rtl: no result line, see build/checks/xcheck_rtl.log
+
+Its check folder came from the environment, where the make of ``sru``
+had exported its own, so the two X checks wrote one log at once. Within
+one design, and in the release run, where the designs run one after the
+other, the folder was harmless. Commit ef02800 gives each design its own
+folder whatever the environment holds. CI was then started on a fresh clone
+of ef02800 (below).
