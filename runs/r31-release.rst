@@ -202,3 +202,14 @@ one design, and in the release run, where the designs run one after the
 other, the folder was harmless. Commit ef02800 gives each design its own
 folder whatever the environment holds. CI was then started on a fresh clone
 of ef02800 (below).
+
+On a fresh clone of ef02800 with an empty HOME, ``.ci/run`` passed all 19
+steps in 37 minutes (03:04 to 03:41), near the aim of 35:
+
+::
+
+    ci: sru ci: 10 passed, 0 failed
+    ci: sru_rm8 ci: 9 passed, 0 failed
+
+ef02800 changes only the check folder's default in ``checks/checks.mk``,
+which no sign-off check reads, so the release run at 3e7e126 stands.
