@@ -212,4 +212,5 @@ steps in 37 minutes (03:04 to 03:41), near the aim of 35:
     ci: sru_rm8 ci: 9 passed, 0 failed
 
 ef02800 changes only the check folder's default in ``checks/checks.mk``,
-which no sign-off check reads, so the release run at 3e7e126 stands.
+which moves where the own checks write and not what they check, so the
+release run at 3e7e126 stands.
