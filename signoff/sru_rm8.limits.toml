@@ -83,3 +83,8 @@ max = 6
 figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+min = 110527
+max = 110537
