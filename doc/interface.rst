@@ -784,3 +784,98 @@ by its master and served when the port becomes ready.
        write in flight may or may not have taken effect.
    * - ``reg_req`` held high through ``reg_rst_n``
      - After the reset the request is served as a new transfer.
+
+Eviction without a place reservation (``sru_eco1``)
+---------------------------------------------------
+
+``sru_eco1`` is ``sru`` with a new eviction rule, made as a functional ECO of
+the released layout. Its ports, pins, payloads, registers and counters are
+those of ``sru``, and every rule above holds for it except the ones in this
+section.
+
+The eviction port issues its queue head without a sweep-place credit. The
+bank decides, when it applies the eviction, whether a sweep can start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - LIVE, ``lines`` at least count, has_remap 1, a place free
+     - As in the table of Eviction: count 0, SWEEP, and a sweep started in
+       that place.
+   * - LIVE, ``lines`` at least count, has_remap 1, no place free
+     - Not done. The entry, its count and ``count_errors`` are unchanged,
+       and the eviction is issued again.
+   * - every other case
+     - As in the table of Eviction.
+
+A place is free for this decision when it is not valid and no eviction
+decided earlier has taken it, including a sweep whose place is not yet
+allocated. Two evictions therefore never take the last place, and the unit
+never holds more than 8 sweeps.
+
+An eviction answered not done goes back to the head of the eviction queue,
+ahead of every eviction that the port has not yet issued, and waits there
+until a place is freed. It is then issued again. Evictions that the port
+issued after it and before its answer (at most three) take effect ahead of
+it, and may take the freed place first, in which case it waits for the next
+one. While it waits, the port accepts requests until its queue is full, and
+the fill and probe ports are not held. Nothing waits inside a bank.
+
+The L2 sees a waiting eviction only through ``evict_req_ready`` and through
+the answers to fills and probes of the same page, which find the entry as it
+was before the eviction. The ``evictions`` counter counts an eviction once,
+when it takes effect.
+
+.. list-table:: Order of a waiting eviction
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a waiting eviction and a fill to its page
+     - The fill takes effect first and sees the page LIVE with its count
+       before the eviction. When the eviction takes effect, it subtracts its
+       lines from the new count, and starts a sweep only if that reaches 0.
+       This is an order that the table of Ordering already allows, since a
+       fill may overtake an eviction of the same page.
+   * - a waiting eviction and a probe to its page
+     - The probe sees the page LIVE and answers by the usual rules. An
+       install that it queues is dropped if the sweep's place is valid at
+       its check, and is otherwise written and cleared by the walker before
+       the place is freed.
+   * - a waiting eviction and later evictions of the port
+     - Queued ones wait behind it. Issued ones take effect ahead of it.
+   * - a waiting eviction and a reset of ``rst_n``
+     - Lost without effect, like every other request in flight.
+
+A sweep keeps its place until every walker has visited every row since the
+place became valid, and the sweep-done writer has written the entry FREE.
+No place is freed earlier, because the unit keeps no count of the remap
+entries that name a slot, and an install still in its queue can write an
+entry after the last visible one has been cleared. A place is therefore held
+for at least 256 cycles, and every install queued before the place became
+valid has left the install queue before the place is freed.
+
+Targets of ``sru_eco1``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of ``sru`` holds for ``sru_eco1``. On the workload of the
+testbench it must also meet the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+   * - reverse-map operations a cycle at ``+synonym_pct`` 5, each of seeds
+       1 to 3
+     - at least 2.6
+   * - reverse-map operations a cycle at 10
+     - recorded, with its binding resource
+   * - lookups a cycle at every rate from 0 to 10
+     - at least 3.0
+   * - lookup latency
+     - 6 cycles
+   * - installs dropped at every rate
+     - at most 2% of the probes answered synonym

@@ -859,3 +859,41 @@ cycles, so a sweep held its place about 1,590 cycles and the eviction port
 waited for places in half of the cycles. The per-half walker cuts a sweep
 to about 407 cycles. The bench's workload figures at both sizes are in the
 interface specification, section Throughput.
+
+Functional ECO ``sru_eco1``
+---------------------------
+
+Released ``sru`` meets 2.6 reverse-map operations a cycle only while about
+1.3% of probes or fewer are answered synonym (interface specification,
+section Throughput and synonym rate). Each synonym page later costs a sweep,
+a sweep holds one of the 8 places for about 470 cycles, and the eviction
+port reserves a place for each eviction for about four cycles, so with P
+places held it issues at most (8 - P) / 4 evictions a cycle. ``sru_eco1``
+removes the reservation. The eviction port issues freely, and the bank
+answers an eviction that needs a sweep while no place is free as not done,
+so that the eviction is issued again once a place is freed (interface
+specification, section Eviction without a place reservation). Nothing
+waits inside a bank, and a sweep keeps its place until every row is
+visited.
+
+The change is made on the released layout. The RTL and scripts of ``sru``
+stay as they are, so that ``make`` rebuilds the released database byte for
+byte. The RTL change and the bench changes that it needs are the patch
+``eco/sru_eco1.patch``, which ``make DESIGN=sru_eco1`` applies to a copy of
+the sources. The patched copy is synthesized, the difference from the
+released netlist is found at the nets that exist in both, and only that
+difference is placed in the free rows nearest its loads, with no released
+cell moved. The ECO then routes the changed nets, repairs, fills and writes
+the GDS. New flops are scan flops on the chain of their clock leaf, and the
+11 ``clk`` chains stay within 4 flops of each other.
+
+``sru_eco1`` keeps every target of ``sru``, with its own targets on the
+workload (interface specification, section Targets of ``sru_eco1``), and
+setup at SS and hold at FF in both modes no more than 2 ps worse than
+release 1.4's +13.4 ps and +5.1 ps. Its sign-off configuration
+``signoff/sru_eco1.toml`` uses the limits of ``sru`` unchanged, with a
+[frozen] table that holds ports, pins, pin order, outline, placement and
+the clock tree to the released database, and the resynthesized patched
+netlist as the reference of equivalence. Its hand-off views keep the cell
+name ``sru``, the abstract and the pin order. ``sru_rm8`` keeps the
+released RTL.
