@@ -17,7 +17,11 @@ so it was not built, and R19 and R20 are gaps in the views that were
 closed. Rows R21 to R25 come from a review of the derivative at
 ``RM_BANKS`` = 8, read against the requirements and the 16-bank design,
 hunting faults in ordinary operation, at limits and mode changes and
-against the budgets. Every fix is part of the specification (the block
+against the budgets. Rows R26 to R30 come from a review of the functional
+ECO that removes the eviction port's place reservation (``sru_eco1``),
+read against the requirements' rules for an ECO, the interface
+specification, the models, the RTL of the sweep and walker and sign-off's
+frozen and equivalence checks. Every fix is part of the specification (the block
 specification and the interface specification).
 
 Bench runs are the testbench tests of the same name, and the two Murphi
@@ -271,6 +275,77 @@ the runs and in the sign-off report, not here.
      - The two sign-off runs go one after the other. Only the layouts share
        the machine, at pinned thread counts.
      - the release run of both designs, CI time recorded
+   * - R26
+     - A sweep that frees its place once its last visible entry is cleared.
+       Page X is led by A, a synonym probe from B queues the install of B
+       to A, and the eviction of X's last line takes place 2. No entry
+       names the slot yet, so place 2 is freed and the slot written FREE.
+       The install then passes its check and writes B to A, and once a fill
+       reuses the slot every lookup of B is remapped to A.
+     - high
+     - No early release. A sweep keeps its place until every row is
+       visited. A rule that shortens a sweep runs the message model with
+       ``INSTALL_BOUND`` false, and the interface specification gives the
+       minimum sweep length.
+     - message model with ``INSTALL_BOUND`` false on the ECO's rule, an RTL
+       assertion that no install queued before a place became valid is
+       still queued when the place is freed, and the bench case of a
+       synonym probe followed at once by the last eviction
+   * - R27
+     - A model bar of 2.65 at 5% against a per-seed target of 2.6. The
+       bench reads 1% to 3% under the model and its lowest seed sits 2.8%
+       under the mean, so a rule at 2.65 lands at a bench mean of 2.57 to
+       2.62, with a lowest seed near 2.50. A bound of no more installs
+       dropped than release 1.4 fails on one extra drop by chance.
+     - medium
+     - A model bar of 2.70 at 5%. The patched RTL runs the workload at 5%
+       on seeds 1 to 3 and three more before any layout, each of seeds 1
+       to 3 at 2.62 or more. Installs dropped are bounded as a share of
+       the probes answered synonym.
+     - the model table by seed in "Models", and
+       ``tests/cases/throughput_sweep.sh`` on the patched copy at 0 to 10
+   * - R28
+     - A [frozen] table that keeps placement and excepts only added cells
+       fails on every dead gate that the ECO removes, and in the
+       spare-cell path on any removed gate, resize, buffer or new fill.
+     - medium
+     - Every removed cell, added flop and clock gate is listed under except
+       with its reason. Where spares are used, dead gates stay in place and
+       tied, repair only reconnects spares, and the start's fill is kept.
+     - ``signoff run --only frozen`` on a one-gate trial ECO, with
+       cells_added, cells_removed, cells_resized and cells_moved recorded
+   * - R29
+     - New flops from the patched synthesis are plain flops, since the swap
+       to scan flops belongs to the floorplan stage, and the 68 spare flops
+       sit off every chain. The floorplan check counts only scan flops and
+       excuses spares, and the scan shift check shifts only the listed
+       chains, so an unscanned patch passes both.
+     - medium
+     - New flops are scan flops stitched into the chain of their clock leaf,
+       the 11 ``clk`` chains stay within 4 flops of each other, the chain
+       list and integration notes are renewed, and the floorplan check
+       counts every sequential cell except the synchronizer flops and
+       unconnected spares.
+     - scan shift check on the ECO netlist with its new chain list, and the
+       floorplan check on the ECO DEF, seen to fail on an unscanned added
+       flop
+   * - R30
+     - Copying whole fan-in cones of changed registers replaces critical
+       stages. For a larger place table it is the whole lookup read stage,
+       for a decision at the bank the update stage of all 16 reverse-map
+       banks, and for an earlier forced slot the lookup issue loop, several
+       thousand cells against 884 spares, without the flow's buffers and
+       sizes that closed paths synthesis had left at -149 and -136 ps.
+     - high
+     - Each candidate's ECO size (cells, flops, stage) comes from a trial
+       synthesis and is weighed beside its model figure, and the patch
+       enters at nets that exist in both netlists, so only the difference
+       is placed. If no candidate fits the free rows near its loads at the
+       timing budget, judged at the first trial's global route, the change
+       is made in the RTL and the layout rebuilt at the frozen outline, pin
+       order and abstract.
+     - cells_added and cells_removed, and the SS slack of the touched stage
+       after the first ECO round against the release
    * - S1
      - A remap entry outlives a change of its own page's translation, so a
        lookup redirects to a leader that no longer maps to the same page.
