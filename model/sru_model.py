@@ -2,6 +2,7 @@
 """Reference model of the synonym remap unit."""
 
 import argparse
+import multiprocessing
 import random
 from dataclasses import dataclass, field
 
@@ -659,12 +660,463 @@ def derivative_table(cycles, seed, warmup):
                   f" {paced.operations:>7.3f} {paced.sweeps:>7}")
 
 
+# release design under the bench's workload
+# An eviction granted in cycle t is resolved by the sweep unit at the edge
+# that ends cycle t + 4, and its place is taken there. A sweep-done write
+# frees its place at the same point of its own pipeline.
+
+RELEASE_BANKS = 16
+LOOKUP_LATENCY = 6
+WALKER_LATENCY = 3
+RESOLVE_CYCLES = 4
+INSTALL_CYCLES = 5
+
+
+@dataclass
+class SweepRules:
+    name: str
+    places: int = SWEEP_PLACES
+    walk_force: int = WALK_FORCE
+    reserve: bool = True
+    resolve: int = RESOLVE_CYCLES
+    retry_holds_entry: bool = False
+
+
+@dataclass
+class BenchRun:
+    rate: int
+    seed: int
+    counts: dict
+
+    def share(self, part, whole):
+        return self.counts[part] / self.counts[whole] if self.counts[whole] else 0.0
+
+    @property
+    def workload(self):
+        return SweepWorkload(
+            fill_writes=1.0 - self.share("fill_refusals", "fills"),
+            probe_writes=self.share("probe_synonyms", "probe_answers"),
+            sweep_share=self.share("sweeps_started", "evictions"),
+        )
+
+    @property
+    def operations(self):
+        return self.counts["reverse_ops_per_cycle"]
+
+    @property
+    def place_waits(self):
+        return self.counts["credit_waits"]
+
+    @property
+    def conflict_waits(self):
+        ports = ("fill_not_ready", "probe_not_ready", "evict_not_ready")
+        return sum(self.counts[name] for name in ports) - self.counts["credit_waits"]
+
+
+@dataclass
+class SweepWorkload:
+    fill_writes: float = 1.0
+    probe_writes: float = 0.0
+    sweep_share: float = 0.0
+
+
+@dataclass
+class SweepResult:
+    operations: float
+    lookups: float
+    evictions: float
+    places_held: float
+    sweeps: float
+    sweep_cycles: float
+    place_waits: float
+    conflict_waits: float
+    not_done: float
+    retries: float
+
+    @property
+    def binding(self):
+        return "sweep places" if self.place_waits > self.conflict_waits else "reverse-map banks"
+
+
+BENCH_COUNTS = (
+    "reverse_ops_per_cycle", "lookups_per_cycle", "fills", "fill_refusals", "probe_answers",
+    "probe_synonyms", "evictions", "sweeps_started", "sweep_places_held", "credit_waits",
+    "fill_not_ready", "probe_not_ready", "evict_not_ready",
+)
+
+
+def read_bench(folder):
+    """Workload runs of throughput_sweep.sh that passed, by rate and seed."""
+    runs = {}
+    for line in open(f"{folder}/runs.txt"):
+        rate, seed, status, log = line.split()
+        text = open(f"{folder}/{log.rsplit('/', 1)[-1]}").read().splitlines()
+        if status != "0" or "BENCH PASS" not in text:
+            continue
+        counts = {}
+        for entry in text:
+            words = entry.split()
+            if len(words) == 3 and words[0] in ("COUNT", "FIGURE"):
+                counts[words[1]] = float(words[2])
+        missing = [name for name in BENCH_COUNTS if name not in counts]
+        if missing:
+            raise ValueError(f"{log}: passed without {', '.join(missing)}")
+        runs[(int(rate), int(seed))] = BenchRun(int(rate), int(seed), counts)
+    return runs
+
+
+def sweep_workload(rules, workload, cycles, warmup, seed):
+    """Saturated ports of the release design with sweeps on the workload.
+
+    Each request is drawn from its own port's random stream, so rule sets
+    run on the same requests. An eviction carries whether it will bring a
+    remapped page to zero.
+    """
+    rm_banks = RELEASE_BANKS
+    remap_banks = rm_banks // 2
+    ports = len(L2_PORTS)
+    requesters = ports + 1
+    depth = 2
+    fill, probe = 0, 1
+
+    lookup_rng = [random.Random(f"{seed} lookup {port}") for port in range(LOOKUP_PORTS)]
+    port_rng = [random.Random(f"{seed} {name}") for name in L2_PORTS]
+    install_rng = random.Random(f"{seed} install")
+
+    def request(port):
+        rng = port_rng[port]
+        bank = rng.randrange(rm_banks)
+        if port == fill:
+            return (bank, rng.random() < workload.fill_writes, False)
+        if port == probe:
+            return (bank, rng.random() < workload.probe_writes, False)
+        return (bank, True, rng.random() < workload.sweep_share)
+
+    # lookup side
+    lookup_head = [rng.randrange(remap_banks) for rng in lookup_rng]
+    lookup_due = [[] for _ in range(LOOKUP_PORTS)]
+    lookup_pointer = [0] * remap_banks
+    installs = []
+
+    # reverse-map side
+    heads = [request(port) for port in range(ports)]
+    waiting = [REQUEST_DEPTH] * ports
+    retries = []
+    pointer = [0] * rm_banks
+    stage1 = [None] * rm_banks
+    stage2 = [None] * rm_banks
+    buffer = [0] * rm_banks
+    events = {}
+
+    # sweep places, walkers and the sweep-done writer
+    place_start = [None] * rules.places
+    place_bank = [0] * rules.places
+    place_cycle = [0] * rules.places
+    claimed = 0
+    in_flight = 0
+    credit = True
+    done_busy = False
+    visits = [0] * remap_banks
+    wait = [0] * remap_banks
+    walk_due = [[] for _ in range(remap_banks)]
+
+    operations = lookups = evictions = held = sweeps = 0
+    place_waits = conflict_waits = not_done = retried = 0
+    sweep_cycles = []
+
+    for cycle in range(warmup + cycles):
+        measuring = cycle >= warmup
+        live = [k for k in range(rules.places) if place_start[k] is not None]
+        wants = [any(visits[b] - place_start[k][b] < MACRO_ROWS for k in live) for b in range(remap_banks)]
+        forced = [wants[b] and wait[b] == rules.walk_force for b in range(remap_banks)]
+
+        # remap banks: install, then a forced walker, then lookups, then the walker
+        for port in range(LOOKUP_PORTS):
+            due = lookup_due[port]
+            while due and due[0] <= cycle:
+                due.pop(0)
+        asking = [[] for _ in range(remap_banks)]
+        for port in range(LOOKUP_PORTS):
+            if len(lookup_due[port]) < RESPONSE_DEPTH:
+                asking[lookup_head[port]].append(port)
+        install_bank = None
+        if installs and installs[0][0] <= cycle and not forced[installs[0][1]]:
+            install_bank = installs.pop(0)[1]
+        for bank in range(remap_banks):
+            walk = False
+            if bank == install_bank:
+                pass
+            elif forced[bank]:
+                walk = True
+            elif asking[bank]:
+                port = min(asking[bank], key=lambda p: (p - lookup_pointer[bank]) % LOOKUP_PORTS)
+                lookup_pointer[bank] = (port + 1) % LOOKUP_PORTS
+                lookup_due[port].append(cycle + LOOKUP_LATENCY)
+                lookup_head[port] = lookup_rng[port].randrange(remap_banks)
+                lookups += measuring
+            elif wants[bank]:
+                walk = True
+            if walk:
+                walk_due[bank].append(cycle + WALKER_LATENCY)
+
+        # row visits of this cycle count for the places valid in it
+        done_now = [False] * remap_banks
+        for bank in range(remap_banks):
+            if walk_due[bank] and walk_due[bank][0] == cycle:
+                walk_due[bank].pop(0)
+                if wants[bank]:
+                    done_now[bank] = True
+
+        # reverse-map banks
+        open_bank = [stage1[bank] is None or buffer[bank] + (stage2[bank] is not None) < depth
+                     for bank in range(rm_banks)]
+        offered = [None] * ports
+        offered[fill] = heads[fill]
+        offered[probe] = heads[probe]
+        if retries:
+            offered[EVICTION] = retries[0]
+            place_waits += measuring
+        elif waiting[EVICTION] and (credit or not rules.reserve):
+            offered[EVICTION] = heads[EVICTION]
+        elif measuring and rules.reserve:
+            place_waits += 1
+
+        requests = [[] for _ in range(rm_banks)]
+        for port in range(ports):
+            if offered[port] is not None:
+                requests[offered[port][0]].append(port)
+        done_place = None
+        if not done_busy:
+            for k in live:
+                if all(visits[b] - place_start[k][b] >= MACRO_ROWS for b in range(remap_banks)):
+                    done_place = k
+                    requests[place_bank[k]].append(DONE)
+                    break
+
+        granted = [None] * rm_banks
+        issued = [False] * ports
+        for bank in range(rm_banks):
+            here = requests[bank]
+            if not here or not open_bank[bank]:
+                continue
+            who = min(here, key=lambda p: (p - pointer[bank]) % requesters)
+            pointer[bank] = (who + 1) % requesters
+            if who == DONE:
+                granted[bank] = (DONE, True, False, done_place)
+                done_busy = True
+                continue
+            issued[who] = True
+            _, writes, sweep = offered[who]
+            granted[bank] = (who, writes, sweep, None)
+        if measuring:
+            conflict_waits += sum(offered[p] is not None and not issued[p] for p in range(ports))
+
+        for port in range(ports):
+            if not issued[port]:
+                continue
+            if port == EVICTION:
+                in_flight += 1
+                if retries:
+                    retries.pop(0)
+                    retried += measuring
+                    continue
+                evictions += measuring
+            operations += measuring
+            heads[port] = request(port)
+            waiting[port] -= 1
+
+        # stage 2 outcomes, then the pipeline moves
+        for bank in range(rm_banks):
+            if stage1[bank] is None and buffer[bank]:
+                buffer[bank] -= 1
+            leaving = stage2[bank]
+            if leaving is not None:
+                if buffer[bank] == depth:
+                    raise RuntimeError("stage 2 op finds no free buffer slot")
+                who, writes, sweep, tag = leaving
+                if who == EVICTION:
+                    resolved = cycle + rules.resolve - 2
+                    if sweep and not rules.reserve:
+                        free = sum(start is None for start in place_start)
+                        if free - claimed > 0:
+                            claimed += 1
+                        else:
+                            writes = False
+                            sweep = None
+                            not_done += measuring
+                    events.setdefault(resolved, []).append(("evict", sweep, bank, leaving))
+                elif who == probe and writes:
+                    events.setdefault(cycle + INSTALL_CYCLES - 2, []).append(("install", None, None, None))
+                elif who == DONE:
+                    events.setdefault(cycle + RESOLVE_CYCLES - 2, []).append(("free", tag, None, None))
+                buffer[bank] += writes
+            stage2[bank] = stage1[bank]
+            stage1[bank] = granted[bank]
+
+        # edge at the end of the cycle
+        for bank in range(remap_banks):
+            if done_now[bank]:
+                visits[bank] += 1
+            if done_now[bank] or not wants[bank]:
+                wait[bank] = 0
+            elif not forced[bank]:
+                wait[bank] += 1
+
+        freed = []
+        for kind, value, bank, op in events.pop(cycle, []):
+            if kind == "install":
+                installs.append((cycle + 1, install_rng.randrange(remap_banks)))
+            elif kind == "free":
+                freed.append(value)
+                done_busy = False
+            else:
+                in_flight -= 1
+                if value is None:
+                    retries.append((bank, True, True))
+                elif value:
+                    slot = next((k for k in range(rules.places) if place_start[k] is None), None)
+                    if slot is None:
+                        raise RuntimeError("sweep started without a free place")
+                    place_start[slot] = list(visits)
+                    place_bank[slot] = bank
+                    place_cycle[slot] = cycle
+                    if not rules.reserve:
+                        claimed -= 1
+                    sweeps += measuring
+        for k in freed:
+            if measuring:
+                sweep_cycles.append(cycle - place_cycle[k])
+            place_start[k] = None
+
+        # an eviction that keeps its queue entry until answered holds it back from the bench
+        kept = in_flight + len(retries) if rules.retry_holds_entry else 0
+        for port in range(ports):
+            if waiting[port] + (kept if port == EVICTION else 0) < REQUEST_DEPTH:
+                waiting[port] += 1
+
+        free = sum(start is None for start in place_start)
+        credit = free > in_flight
+        if measuring:
+            held += sum(start is not None for start in place_start)
+
+    return SweepResult(
+        operations=operations / cycles,
+        lookups=lookups / cycles,
+        evictions=evictions / cycles,
+        places_held=held / cycles,
+        sweeps=sweeps * BENCH_WINDOW / cycles,
+        sweep_cycles=sum(sweep_cycles) / len(sweep_cycles) if sweep_cycles else 0.0,
+        place_waits=place_waits * BENCH_WINDOW / cycles,
+        conflict_waits=conflict_waits * BENCH_WINDOW / cycles,
+        not_done=not_done * BENCH_WINDOW / cycles,
+        retries=retried * BENCH_WINDOW / cycles,
+    )
+
+
+CANDIDATES = (
+    SweepRules("release"),
+    SweepRules("A", reserve=False),
+    SweepRules("A, entry kept until answered", reserve=False, retry_holds_entry=True),
+    SweepRules("B, 12 places", places=12),
+    SweepRules("B, 16 places", places=16),
+    SweepRules("C, forced after 32", walk_force=32),
+    SweepRules("C, forced after 16", walk_force=16),
+    SweepRules("D, forced after 4", walk_force=4),
+    SweepRules("D, place taken at stage 2", resolve=2),
+    SweepRules("D, A and C16", reserve=False, walk_force=16),
+    SweepRules("D, A and B12", reserve=False, places=12),
+    SweepRules("D, B12 and stage 2", places=12, resolve=2),
+)
+
+
+def run_case(case):
+    rules, workload, cycles, warmup, seed = case
+    return sweep_workload(rules, workload, cycles, warmup, seed)
+
+
+def run_cases(cases, jobs):
+    if jobs == 1:
+        return [run_case(case) for case in cases]
+    with multiprocessing.Pool(jobs) as pool:
+        return pool.map(run_case, cases)
+
+
+def bench_table(bench, cycles, warmup, jobs):
+    keys = sorted(bench)
+    results = run_cases([(SweepRules("release"), bench[key].workload, cycles, warmup, key[1]) for key in keys], jobs)
+    print(f"{'rate':>4} {'seed':>4} {'bench':>6} {'model':>6} {'ratio':>6} {'held':>5} {'model':>5}"
+          f" {'sweeps':>6} {'model':>6} {'waits':>6} {'model':>6} {'binding, bench':>18} {'binding, model':>18}")
+    ratios = []
+    for key, result in zip(keys, results):
+        run = bench[key]
+        binding = "sweep places" if run.place_waits > run.conflict_waits else "reverse-map banks"
+        ratios.append(run.operations / result.operations)
+        print(f"{key[0]:>4} {key[1]:>4} {run.operations:>6.3f} {result.operations:>6.3f} {ratios[-1]:>6.3f}"
+              f" {run.counts['sweep_places_held']:>5.2f} {result.places_held:>5.2f}"
+              f" {run.counts['sweeps_started']:>6.0f} {result.sweeps:>6.1f}"
+              f" {run.place_waits:>6.0f} {result.place_waits:>6.0f} {binding:>18} {result.binding:>18}")
+    print(f"bench over model: mean {sum(ratios) / len(ratios):.3f}, {min(ratios):.3f} to {max(ratios):.3f}")
+
+
+def candidate_table(bench, cycles, warmup, jobs, trials):
+    keys = sorted(bench)
+    rates = sorted({rate for rate, _ in keys})
+    cases = [(rules, bench[key].workload, cycles, warmup, key[1]) for rules in CANDIDATES for key in keys]
+    results = iter(run_cases(cases, jobs))
+    table = {(rules.name, key): next(results) for rules in CANDIDATES for key in keys}
+
+    def mean(values):
+        return sum(values) / len(values)
+
+    print(f"{'candidate':>30} {'rate':>4}  by seed               mean  lookups  held  evictions  sweeps  length"
+          f"  waits  not done  retries")
+    for rules in CANDIDATES:
+        for rate in rates:
+            results = [table[(rules.name, key)] for key in keys if key[0] == rate]
+            print(f"{rules.name:>30} {rate:>4}  " + " ".join(f"{r.operations:.3f}" for r in results)
+                  + f"  {mean([r.operations for r in results]):.3f}  {mean([r.lookups for r in results]):>7.3f}"
+                  f" {mean([r.places_held for r in results]):>5.2f} {mean([r.evictions for r in results]):>10.3f}"
+                  f" {mean([r.sweeps for r in results]):>7.1f} {mean([r.sweep_cycles for r in results]):>7.0f}"
+                  f" {mean([r.place_waits for r in results]):>6.0f} {mean([r.not_done for r in results]):>9.0f}"
+                  f" {mean([r.retries for r in results]):>8.0f}")
+
+    # candidates built as trial RTL, against their own bench runs
+    for name, folder in trials:
+        rules = next(r for r in CANDIDATES if r.name == name)
+        trial = read_bench(folder)
+        print()
+        print(f"{name}: rate, seed, bench, model, ratio, places held (bench, model), sweeps (bench, model)")
+        for key in sorted(trial):
+            if key not in bench:
+                continue
+            run = trial[key]
+            result = table[(name, key)]
+            print(f"{key[0]:>4} {key[1]:>4} {run.operations:>6.3f} {result.operations:>6.3f}"
+                  f" {run.operations / result.operations:>6.3f} {run.counts['sweep_places_held']:>5.2f}"
+                  f" {result.places_held:>5.2f} {run.counts['sweeps_started']:>4.0f} {result.sweeps:>6.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="SRU throughput on uniformly random pages")
     parser.add_argument("--cycles", type=int, default=50000)
     parser.add_argument("--warmup", type=int, default=5000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bench", metavar="DIR",
+                        help="workload runs of tests/cases/throughput_sweep.sh on the release RTL")
+    parser.add_argument("--candidates", action="store_true", help="run every candidate rule set on them")
+    parser.add_argument("--trial", action="append", default=[], metavar="NAME=DIR",
+                        help="bench runs of a candidate's trial RTL, compared with its model figures")
+    parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
+
+    if args.bench:
+        bench = read_bench(args.bench)
+        if args.candidates:
+            trials = [tuple(item.split("=", 1)) for item in args.trial]
+            candidate_table(bench, args.cycles, args.warmup, args.jobs, trials)
+        else:
+            bench_table(bench, args.cycles, args.warmup, args.jobs)
+        return
 
     saturated_table(args.cycles, args.seed)
     print()

@@ -70,6 +70,7 @@ for line in open(sys.argv[1]):
         failures.append(f"{name}: counts disagree with the figures ({run['lookups']:.0f} lookups and "
                         f"{operations:.0f} operations in {window:.0f} cycles)")
         continue
+    run["seed"] = int(seed)
     runs.setdefault(int(rate), []).append(run)
 
 def spread(values, digits):
@@ -101,6 +102,20 @@ for rate in sorted(runs):
         f"{max(r['installs_dropped'] for r in rate_runs):.0f}",
     ]) + f" ({len(rate_runs)} runs)")
 
+# each run on its own, for the throughput model
+columns = ["rate", "seed", "reverse ops/cycle", "fills", "probes", "probe answers", "probe synonyms", "evictions",
+           "sweeps", "places held", "evict not ready", "credit waits", "conflict stalls", "lookups"]
+print()
+print(" | ".join(columns))
+for rate in sorted(runs):
+    for run in sorted(runs[rate], key=lambda r: r["seed"]):
+        print(" | ".join([f"{rate}%", f"{run['seed']}", f"{run['reverse_ops_per_cycle']:.3f}"] +
+                         [f"{run[key]:.0f}" for key in ["fills", "probes", "probe_answers", "probe_synonyms",
+                                                         "evictions", "sweeps_started"]] +
+                         [f"{run['sweep_places_held']:.2f}"] +
+                         [f"{run[key]:.0f}" for key in ["evict_not_ready", "credit_waits", "conflict_stalls",
+                                                         "lookups"]]))
+print()
 for failure in failures:
     print(f"FAIL {failure}")
 print(f"throughput sweep: {sum(len(r) for r in runs.values())} passed, {len(failures)} failed")
