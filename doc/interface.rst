@@ -810,18 +810,24 @@ bank decides, when it applies the eviction, whether a sweep can start.
    * - every other case
      - As in the table of Eviction.
 
-A place is free for this decision when it is not valid and no eviction
-decided earlier has taken it, including a sweep whose place is not yet
-allocated. Two evictions therefore never take the last place, and the unit
-never holds more than 8 sweeps.
+A place is free for this decision when it is not valid, no sweep decided
+earlier has taken it, and the eviction that the banks decided in the cycle
+before has not claimed it. That eviction claims a place whatever its outcome,
+because its outcome comes too late to be counted. Two evictions therefore
+never take the last place, and the unit never holds more than 8 sweeps. An
+eviction can be answered not done while the last place is still free, in the
+cycle after another eviction was decided.
 
-An eviction answered not done goes back to the head of the eviction queue,
-ahead of every eviction that the port has not yet issued, and waits there
-until a place is freed. It is then issued again. Evictions that the port
-issued after it and before its answer (at most three) take effect ahead of
-it, and may take the freed place first, in which case it waits for the next
-one. While it waits, the port accepts requests until its queue is full, and
-the fill and probe ports are not held. Nothing waits inside a bank.
+An eviction answered not done waits in the eviction port, ahead of every
+eviction that the port has not yet issued. Waiting evictions keep their port
+order. Evictions that the port issued after it and before its answer (at
+most three) take effect ahead of it, and any of them can also be answered
+not done and wait. While an eviction waits, the port issues no queued
+eviction. It issues the waiting ones again one at a time, each once a place
+is free and no eviction of the port is in flight, so a retry always finds
+its place. Up to 4 evictions can wait, beside the 4 entries of the request
+queue, and the port accepts requests while that queue has room. The fill
+and probe ports are not held, and nothing waits inside a bank.
 
 The L2 sees a waiting eviction only through ``evict_req_ready`` and through
 the answers to fills and probes of the same page, which find the entry as it
@@ -845,7 +851,8 @@ when it takes effect.
        its check, and is otherwise written and cleared by the walker before
        the place is freed.
    * - a waiting eviction and later evictions of the port
-     - Queued ones wait behind it. Issued ones take effect ahead of it.
+     - Queued ones wait behind it. Issued ones take effect ahead of it, or
+       wait behind it in port order.
    * - a waiting eviction and a reset of ``rst_n``
      - Lost without effect, like every other request in flight.
 
