@@ -6,25 +6,36 @@
 -- macros deep, physical page p lives in half p, and the remap bank has one
 -- row in each half. Virtual page 1 probes page 0 and installs into the row
 -- of half 1, and virtual page 2 probes page 1 and installs into half 0.
--- CONFIG 3 is CONFIG 2 with a third write-buffer entry.
+-- CONFIG 3 is CONFIG 2 with a third write-buffer entry. CONFIG 4 takes the
+-- eviction retry: the eviction port issues without a place credit, and an
+-- eviction that would start a sweep with no place free is answered not done
+-- and issued again. It has the pages of CONFIG 1, one place, the result
+-- register in front of the place allocation and no lookups. CONFIG 5 is
+-- CONFIG 4 with the install path of the design.
 
 const
   CONFIG: 0;
-  STACK: (CONFIG >= 2 ? 2 : 1);
-  VPAGES: (CONFIG >= 2 ? 3 : 2);
+  STACKED: (CONFIG = 2 | CONFIG = 3);
+  RETRY: (CONFIG >= 4);
+  DRAIN_CHECK: (CONFIG = 4);
+  STACK: (STACKED ? 2 : 1);
+  VPAGES: (STACKED ? 3 : 2);
   PPAGES: 2;
   WAYS: 2;
   SLOTS: STACK * WAYS;
   LINES: 1;
   HALF_ROWS: 1;
   ROWS: STACK * HALF_ROWS;
-  PLACES: (CONFIG = 0 ? 1 : 2);
+  PLACES: (CONFIG = 0 | RETRY ? 1 : 2);
   FILL_CHOICES: (CONFIG = 0 ? PPAGES + 1 : PPAGES);
   PROBE_CHOICES: (CONFIG = 0 ? VPAGES * PPAGES : PPAGES);
   WB_DEPTH: (CONFIG = 3 ? 3 : 2);
   REPLAY_DEPTH: 1;
   INSTALL_DEPTH: 1;
   WALK_FORCE: 2;
+  RETRY_DEPTH: 3;
+  -- cycles from a probe's stage 2 to the first remap-bank grant of its install
+  INSTALL_DELAY: (CONFIG = 5 ? 5 : 0);
 
 type
   VPage: 0..VPAGES-1;
@@ -35,7 +46,7 @@ type
   Row: 0..ROWS-1;
   HalfRow: 0..HALF_ROWS-1;
   -- the half a lookup reads, STACK for none
-  LookupHalf: 0..STACK;
+  LookupHalf: (RETRY ? STACK : 0)..STACK;
   Place: 0..PLACES-1;
   Count: 0..LINES;
   LineCount: 1..LINES;
@@ -129,6 +140,15 @@ var
   replay_count: 0..REPLAY_DEPTH;
   install_q: array [0..INSTALL_DEPTH-1] of Install;
   install_count: 0..INSTALL_DEPTH;
+  install_wait: 0..INSTALL_DELAY;
+
+  -- evictions answered not done, oldest first, ahead of the port head
+  retry: array [0..RETRY_DEPTH-1] of PPage;
+  retry_count: 0..RETRY_DEPTH;
+
+  -- sweep decided in stage 2, allocated from the result register
+  allocating: boolean;
+  allocate_slot: Slot;
 
   -- sweep
   places: Places;
@@ -171,6 +191,18 @@ begin
   undefine places[k].slot;
   undefine places[k].visits;
   undefine places[k].writing;
+end;
+
+procedure pop_retry();
+var i: 0..RETRY_DEPTH;
+begin
+  i := 0;
+  while i + 1 < retry_count do
+    retry[i] := retry[i+1];
+    i := i + 1;
+  endwhile;
+  retry_count := retry_count - 1;
+  undefine retry[retry_count];
 end;
 
 procedure pop_install();
@@ -232,6 +264,22 @@ begin
   return n;
 end;
 
+-- Under the retry, a place is free for the eviction in stage 2 when the
+-- places not valid outnumber the sweeps decided but not yet allocated. The
+-- one decided in the cycle before is still in the result register.
+function place_room(): boolean;
+begin
+  return free_places() > (allocating ? 1 : 0);
+end;
+
+function eviction_ready(): boolean;
+begin
+  if RETRY then
+    return retry_count > 0 | evict_head.valid;
+  endif;
+  return evict_head.valid & free_places() > evictions_in_flight();
+end;
+
 function slot_swept_in(p: Places; s: Slot): boolean;
 begin
   return exists k: Place do p[k].valid & p[k].slot = s endexists;
@@ -271,26 +319,28 @@ begin
   case G_PROBE:
     return credit() & probe_head.valid & replay_reserved < REPLAY_DEPTH;
   case G_EVICT:
-    return credit() & evict_head.valid & free_places() > evictions_in_flight();
+    return credit() & eviction_ready();
   case G_DONE:
     return credit() & done_place() < PLACES;
   case G_NONE:
     return !(credit() & (fill_head.valid | probe_head.valid & replay_reserved < REPLAY_DEPTH
-             | evict_head.valid & free_places() > evictions_in_flight()
+             | eviction_ready()
              | done_place() < PLACES));
   endswitch;
 end;
 
 -- Functional rules of one reverse-map operation on the two ways of a set.
 -- Returns the way written (WAYS for none), whether the probe found a
--- synonym and whether an eviction started a sweep.
-procedure execute(o: Op; var e: Ways; var written: 0..WAYS; var synonym: boolean;
-                  var sweep: boolean);
+-- synonym, whether an eviction started a sweep and whether it was answered
+-- not done for want of a place.
+procedure execute(o: Op; room: boolean; var e: Ways; var written: 0..WAYS;
+                  var synonym: boolean; var sweep: boolean; var not_done: boolean);
 var w: 0..WAYS;
 begin
   written := WAYS;
   synonym := false;
   sweep := false;
+  not_done := false;
 
   if o.kind = DONE then
     clear_entry(e[places[o.place].slot % WAYS]);
@@ -339,14 +389,18 @@ begin
       if e[w].state = LIVE then
         if o.lines < e[w].count then
           e[w].count := e[w].count - o.lines;
-        elsif e[w].has_remap then
+          written := w;
+        elsif !e[w].has_remap then
+          clear_entry(e[w]);
+          written := w;
+        elsif room then
           e[w].state := SWEEP;
           e[w].count := 0;
           sweep := true;
+          written := w;
         else
-          clear_entry(e[w]);
+          not_done := true;
         endif;
-        written := w;
       endif;
     endif;
   endswitch;
@@ -373,6 +427,11 @@ begin
   replay_count := 0;
   undefine install_q;
   install_count := 0;
+  install_wait := 0;
+  undefine retry;
+  retry_count := 0;
+  allocating := false;
+  undefine allocate_slot;
   for k: Place do clear_place(k); endfor;
   for r: Row do
     remap[r].valid := false;
@@ -402,9 +461,14 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
   var written: 0..WAYS;
   var synonym: boolean;
   var sweep: boolean;
+  var not_done: boolean;
+  var room: boolean;
+  var retries: 0..RETRY_DEPTH;
+  var before: Ways;
   var ref_written: 0..WAYS;
   var ref_synonym: boolean;
   var ref_sweep: boolean;
+  var ref_not_done: boolean;
   var k: 0..PLACES;
   var oldest: 0..WB_DEPTH;
   var uses: array [Half] of array [Way] of 0..2;
@@ -420,6 +484,23 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
   begin
     pre_places := places;
     pre_remap := remap;
+    room := !RETRY | place_room();
+    retries := retry_count;
+
+    -- result register: the sweep decided in the cycle before takes the lowest
+    -- free place, or place 0 when none is free, as the RTL does
+    if allocating then
+      k := 0;
+      for x: Place do
+        if !places[PLACES-1-x].valid then k := PLACES-1-x; endif;
+      endfor;
+      places[k].valid := true;
+      places[k].slot := allocate_slot;
+      for h: Half do places[k].visits[h] := 0; endfor;
+      places[k].writing := false;
+      allocating := false;
+      undefine allocate_slot;
+    endif;
 
     -- stage 2: read with bypass and update
     written := WAYS;
@@ -435,8 +516,21 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
         endfor;
       endfor;
 
-      execute(s2.op, view[half], written, synonym, sweep);
-      execute(s2.op, reference[half], ref_written, ref_synonym, ref_sweep);
+      before := view[half];
+      execute(s2.op, room, view[half], written, synonym, sweep, not_done);
+      execute(s2.op, room, reference[half], ref_written, ref_synonym, ref_sweep, ref_not_done);
+
+      -- not done: the bank is left as it was and the port issues it again
+      if not_done then
+        if written < WAYS | exists w: Way do !same_entry(before[w], view[half][w]) endexists then
+          error "not-done eviction changed the bank";
+        endif;
+        if retry_count = RETRY_DEPTH then
+          error "retry queue overflow";
+        endif;
+        retry[retry_count] := s2.op.ppn;
+        retry_count := retry_count + 1;
+      endif;
 
       if s2.op.kind = PROBE then
         if synonym then
@@ -446,6 +540,9 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
           replay_count := replay_count + 1;
           -- a full install queue drops the install
           if install_count < INSTALL_DEPTH then
+            if install_count = 0 then
+              install_wait := INSTALL_DELAY;
+            endif;
             for x: Way do
               if view[half][x].state = LIVE & view[half][x].ppn = s2.op.ppn then
                 install_q[install_count].row := s2.op.vpn % ROWS;
@@ -460,7 +557,10 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
         endif;
       endif;
 
-      if sweep then
+      if sweep & RETRY then
+        allocating := true;
+        allocate_slot := half * WAYS + written;
+      elsif sweep then
         if free_places() = 0 then
           error "sweep without a free place";
         endif;
@@ -478,6 +578,13 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
         for r: Row do
           if pre_remap[r].valid & pre_remap[r].slot = places[s2.op.place].slot then
             error "place freed while a remap entry points to its slot";
+          endif;
+        endfor;
+        -- every queued install predates the place, since a probe of a swept
+        -- page queues none
+        for i: 0..INSTALL_DEPTH-1 do
+          if i < install_count & install_q[i].slot = places[s2.op.place].slot then
+            error "place freed while an install for its slot is queued";
           endif;
         endfor;
         clear_place(s2.op.place);
@@ -539,9 +646,21 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
       s1 := probe_head;
       clear_stage(probe_head);
       replay_reserved := replay_reserved + 1;
+    -- the port sees a not-done answer one cycle after stage 2, so the
+    -- eviction granted at that edge still comes from the port head
     case G_EVICT:
-      s1 := evict_head;
-      clear_stage(evict_head);
+      if retries > 0 then
+        s1.valid := true;
+        s1.op.kind := EVICT;
+        undefine s1.op.vpn;
+        s1.op.ppn := retry[0];
+        s1.op.lines := 1;
+        undefine s1.op.place;
+        pop_retry();
+      else
+        s1 := evict_head;
+        clear_stage(evict_head);
+      endif;
     case G_DONE:
       k := done_place();
       s1.valid := true;
@@ -562,7 +681,7 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
           walk_state[h] := W_CLEAR;
         else
           for x: Place do
-            if pre_places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
+            if pre_places[x].valid & places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
               places[x].visits[h] := places[x].visits[h] + 1;
             endif;
           endfor;
@@ -586,7 +705,7 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
           undefine remap[r1[h].row].slot;
           undefine remap[r1[h].row].ppn;
           for x: Place do
-            if pre_places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
+            if pre_places[x].valid & places[x].valid & pre_places[x].visits[h] < HALF_ROWS then
               places[x].visits[h] := places[x].visits[h] + 1;
             endif;
           endfor;
@@ -608,7 +727,7 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
     undefine install_half;
     if install_count > 0 then
       install_half := install_q[0].row / HALF_ROWS;
-      install_go := !forced[install_half];
+      install_go := !forced[install_half] & install_wait = 0;
     endif;
     for h: Half do
       take_walk[h] := wants_walk[h]
@@ -650,6 +769,8 @@ ruleset g: Grant; lookup: LookupHalf; replay_leaves: boolean do
     endfor;
     if install_go then
       pop_install();
+    elsif install_wait > 0 then
+      install_wait := install_wait - 1;
     endif;
     r1 := new_r1;
 
@@ -682,7 +803,7 @@ ruleset fill_in: 0..FILL_CHOICES; probe_in: 0..PROBE_CHOICES; evict_in: 0..PPAGE
         probe_head.op.vpn := (probe_in - 1) % VPAGES;
         probe_head.op.ppn := (probe_in - 1) / VPAGES;
       else
-        probe_head.op.vpn := (CONFIG >= 2 ? probe_in : 1);
+        probe_head.op.vpn := (STACKED ? probe_in : 1);
         probe_head.op.ppn := probe_in - 1;
       endif;
     endif;
@@ -717,10 +838,28 @@ invariant "remap entries point to live or swept slots"
     & reference[remap[r].slot / WAYS][remap[r].slot % WAYS].ppn = remap[r].ppn
   endforall;
 
+function holders(s: Slot): 0..PLACES+1;
+var n: 0..PLACES+1;
+begin
+  n := 0;
+  for k: Place do
+    if places[k].valid & places[k].slot = s then n := n + 1; endif;
+  endfor;
+  if allocating & allocate_slot = s then n := n + 1; endif;
+  return n;
+end;
+
+-- two sweeps that share a place leave one of them without a place
+invariant "every swept way holds one place"
+  forall h: Half do forall w: Way do
+    holders(h * WAYS + w) = (reference[h][w].state = SWEEP ? 1 : 0)
+  endforall endforall;
+
 function drained(): boolean;
 begin
   return !fill_head.valid & !probe_head.valid & !evict_head.valid & !s1.valid & !s2.valid
     & wb_count = 0 & install_count = 0 & replay_count = 0
+    & retry_count = 0 & !allocating
     & forall h: Half do !r1[h].valid & !r2[h].valid endforall
     & forall k: Place do !places[k].valid endforall;
 end;
@@ -740,3 +879,9 @@ rule "requests resume"
 begin
   quiesce := false;
 end;
+
+-- From every state the bank can reach one with no eviction waiting for a
+-- retry or in its stages, which a retry that keeps the sweep-done writer out
+-- for ever would prevent.
+liveness "retried evictions complete"
+  !DRAIN_CHECK | retry_count = 0 & !(s1.valid & s1.op.kind = EVICT) & !(s2.valid & s2.op.kind = EVICT);

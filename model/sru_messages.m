@@ -1,23 +1,28 @@
 const
   -- CONFIG 0 puts two virtual pages on one physical page in a two-way set.
   -- CONFIG 1 adds a third virtual page on a second physical page and keeps
-  -- one way, so fills meet victims and refusals under sweep.
+  -- one way, so fills meet victims and refusals under sweep. CONFIG 2 is
+  -- CONFIG 0 under the eviction retry, with one place that sweeps of other
+  -- banks may hold.
   CONFIG: 0;
+  RETRY: (CONFIG = 2);
 
-  VPAGES: (CONFIG = 0 ? 2 : 3);
-  PPAGES: (CONFIG = 0 ? 1 : 2);
-  WAYS: (CONFIG = 0 ? 2 : 1);
-  LINES: (CONFIG = 0 ? 2 : 1);
-  ROWS: (CONFIG = 0 ? 2 : 1);
-  PLACES: 2;
+  VPAGES: (CONFIG = 1 ? 3 : 2);
+  PPAGES: (CONFIG = 1 ? 2 : 1);
+  WAYS: (CONFIG = 1 ? 1 : 2);
+  LINES: (CONFIG = 1 ? 1 : 2);
+  ROWS: (CONFIG = 1 ? 1 : 2);
+  PLACES: (RETRY ? 1 : 2);
 
   REQ_DEPTH: 1;
   RSP_DEPTH: 2;
   REPLAY_DEPTH: 2;
   INSTALL_DEPTH: 1;
 
-  -- cut the unbounded flush and enable traffic to a finite pattern
+  -- cut the unbounded flush and enable traffic to a finite pattern, with
+  -- no enable change under the retry
   FLUSHES: 1;
+  ENABLE_CHANGES: (RETRY ? 0 : 1);
 
   -- Installs older than a sweep place drain before its sweep can finish. The
   -- install path is a few cycles long and a sweep takes 256 row visits per
@@ -78,6 +83,11 @@ type
     ppn: PPage;
   end;
 
+  RetryReq: record
+    valid: boolean;
+    e: EvictReq;
+  end;
+
   InstallReq: record
     vpn: VPage;
     lead: VPage;
@@ -119,6 +129,10 @@ var
   fill_q: FillQueue;
   probe_q: ProbeQueue;
   evict_q: EvictQueue;
+  -- eviction answered not done, issued again ahead of the queue, and
+  -- whether one eviction granted behind it may still go first
+  evict_retry: RetryReq;
+  retry_pass: boolean;
   fill_rsp_q: FillRspQueue;
   probe_rsp_q: ProbeRspQueue;
   expected_replays: ExpectQueue;
@@ -130,16 +144,18 @@ var
   replay_q: ReplayQueue;
   replay_reserved: ReplayIndex;
   places: array [Place] of SweepPlace;
+  -- places held by sweeps of other banks
+  foreign_places: 0..PLACES;
   walk_row: Row;
   synonym_enable: boolean;
   flush_busy: boolean;
   flush_row: Row;
   flushes_left: 0..FLUSHES;
-  enable_changes_left: 0..1;
+  enable_changes_left: 0..ENABLE_CHANGES;
 
 function trans(v: VPage): PPage;
 begin
-  if CONFIG = 0 | v < 2 then
+  if CONFIG != 1 | v < 2 then
     return 0;
   else
     return 1;
@@ -177,8 +193,8 @@ begin
 end;
 
 -- lines counted at the reverse map but not yet resident or not yet released
-function in_flight(p: PPage): 0..(RSP_DEPTH+REQ_DEPTH*LINES);
-var n: 0..(RSP_DEPTH+REQ_DEPTH*LINES);
+function in_flight(p: PPage): 0..(RSP_DEPTH+(REQ_DEPTH+1)*LINES);
+var n: 0..(RSP_DEPTH+(REQ_DEPTH+1)*LINES);
 begin
   n := 0;
   for i: 0..RSP_DEPTH-1 do
@@ -195,6 +211,9 @@ begin
       endif;
     endif;
   endfor;
+  if evict_retry.valid & evict_retry.e.ppn = p then
+    n := n + evict_retry.e.lines;
+  endif;
   return n;
 end;
 
@@ -207,7 +226,7 @@ begin
       n := n + 1;
     endif;
   endfor;
-  return n;
+  return n - foreign_places;
 end;
 
 function slot_swept(s: Way): boolean;
@@ -377,6 +396,9 @@ begin
   fill_q.n := 0; undefine fill_q.e;
   probe_q.n := 0; undefine probe_q.e;
   evict_q.n := 0; undefine evict_q.e;
+  evict_retry.valid := false; undefine evict_retry.e;
+  retry_pass := false;
+  foreign_places := 0;
   fill_rsp_q.n := 0; undefine fill_rsp_q.e;
   probe_rsp_q.n := 0; undefine probe_rsp_q.e;
   expected_replays.n := 0; undefine expected_replays.e;
@@ -391,7 +413,7 @@ begin
   flush_busy := false;
   flush_row := 0;
   flushes_left := FLUSHES;
-  enable_changes_left := 1;
+  enable_changes_left := ENABLE_CHANGES;
 end;
 
 -- l2 side
@@ -628,19 +650,12 @@ begin
   replay_reserved := replay_reserved - 1;
 end;
 
--- An eviction is granted only with a free place, so the case that needs a
--- place never waits inside the bank.
-rule "grant eviction"
-  evict_q.n > 0 & free_places() > 0
-==>
-var n: LineCount;
-var p: PPage;
+-- An eviction that would start a sweep with no place free is answered not
+-- done. It changes nothing and goes back ahead of the queue.
+procedure evict(n: LineCount; p: PPage);
 var w: 0..WAYS;
 var k: Place;
 begin
-  n := evict_q.e[0].lines;
-  p := evict_q.e[0].ppn;
-  pop_evict();
   w := find_way(p);
 
   if w = WAYS then
@@ -657,6 +672,14 @@ begin
     rm[w].count := rm[w].count - n;
   elsif !rm[w].has_remap then
     free_way(w);
+  elsif free_places() = 0 then
+    if evict_retry.valid then
+      error "second eviction answered not done";
+    endif;
+    evict_retry.valid := true;
+    evict_retry.e.lines := n;
+    evict_retry.e.ppn := p;
+    retry_pass := true;
   else
     rm[w].state := SWEEP;
     rm[w].count := 0;
@@ -675,6 +698,50 @@ begin
       endif;
     endfor;
   endif;
+end;
+
+-- An eviction is granted only with a free place, so the case that needs a
+-- place never waits inside the bank. Under the retry it needs no place, and
+-- only an eviction granted before a not-done answer goes ahead of the retry.
+rule "grant eviction"
+  evict_q.n > 0 & (RETRY ? !evict_retry.valid | retry_pass : free_places() > 0)
+==>
+var n: LineCount;
+var p: PPage;
+begin
+  n := evict_q.e[0].lines;
+  p := evict_q.e[0].ppn;
+  pop_evict();
+  retry_pass := false;
+  evict(n, p);
+end;
+
+rule "grant retried eviction"
+  evict_retry.valid
+==>
+var n: LineCount;
+var p: PPage;
+begin
+  n := evict_retry.e.lines;
+  p := evict_retry.e.ppn;
+  evict_retry.valid := false;
+  undefine evict_retry.e;
+  retry_pass := false;
+  evict(n, p);
+end;
+
+rule "sweep of another bank takes a place"
+  RETRY & free_places() > 0
+==>
+begin
+  foreign_places := foreign_places + 1;
+end;
+
+rule "sweep of another bank ends"
+  foreign_places > 0
+==>
+begin
+  foreign_places := foreign_places - 1;
 end;
 
 ruleset k: Place do
@@ -830,4 +897,5 @@ invariant "no entry older than the last flush"
 liveness "unit drains"
   fill_q.n = 0 & probe_q.n = 0 & evict_q.n = 0 & fill_rsp_q.n = 0
   & probe_rsp_q.n = 0 & replay_q.n = 0 & install_q.n = 0 & !flush_busy
+  & !evict_retry.valid
   & forall k: Place do !places[k].valid endforall;
