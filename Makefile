@@ -7,9 +7,17 @@ STAMPS = $(BUILD)/stamps
 DESIGN_SUFFIX = $(if $(filter sru,$(DESIGN)),,_$(DESIGN))
 DESIGN_JSON = $(if $(DESIGN_SUFFIX),designs/$(DESIGN).json,design.json)
 DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
-PIN_ORDER = views/$(DESIGN).pins
+PIN_ORDER = views/$(if $(IS_ECO),$(ECO_BASE),$(DESIGN)).pins
 
-RTL_FILES = rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A functional ECO is built from the routed database of its base design and
+# a patch of the sources (eco/README.rst). Its RTL is the patched copy that
+# its design file lists.
+ECO_DESIGNS = sru_eco1
+ECO_BASE = sru
+IS_ECO = $(filter $(DESIGN),$(ECO_DESIGNS))
+
+RTL_FILES = $(if $(IS_ECO),$(DESIGN_FILES),rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FUNC = constraints/sru_func.sdc
 SDC_SHIFT = constraints/sru_shift.sdc
 
@@ -23,6 +31,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 
 # flow files of the other designs stay out of this design's stamps
 DESIGN_NAMES = sru $(basename $(notdir $(wildcard designs/*.json)))
+LAYOUT_NAMES = $(filter-out $(ECO_DESIGNS),$(DESIGN_NAMES))
 FLOW_ALL = $(shell find flow -type f -not -path '*/__pycache__/*' | sort)
 FLOW_OWN_sru = flow/outline.mk flow/floorplan.tcl
 own_flow_files = $(if $(filter sru,$(1)),$(FLOW_OWN_sru),$(filter %_$(1).mk %_$(1).tcl,$(FLOW_ALL)))
@@ -96,6 +105,7 @@ $(FLOW_MAKE) $(1).odb.def
 cp $(FLOW_RESULTS)/$(1).odb.def $(BUILD)/$(2).def
 endef
 
+ifeq ($(IS_ECO),)
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
@@ -172,6 +182,9 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(call save,5_4_eco,eco)
 	$(FLOW_MAKE) 5_4_eco.odb.v
 	cp $(FLOW_RESULTS)/5_4_eco.odb.v $(BUILD)/eco.v
+else
+include eco/eco.mk
+endif
 
 # fill, final report and GDS, on the database after the ECO
 final: $(BUILD)/final.odb
@@ -228,21 +241,22 @@ include checks/checks.mk
 # SIGNOFF_FLAGS=--release for a release
 # Both designs are built, their layouts side by side at the pinned thread
 # count, and then signed off one after the other, since a whole sign-off
-# takes about 36 GB.
+# takes about 36 GB. A functional ECO is left out, since it starts from the
+# finished layout of its base design (eco/README.rst).
 signoff:
 	@mkdir -p build; status=0; \
-	for name in $(DESIGN_NAMES); do \
+	for name in $(LAYOUT_NAMES); do \
 	    $(MAKE) --no-print-directory DESIGN=$$name build/$$name/final.odb build/$$name/place.v \
 	        > build/layout-$$name.log 2>&1 & \
 	done; \
 	wait; \
-	for name in $(DESIGN_NAMES); do \
+	for name in $(LAYOUT_NAMES); do \
 	    $(MAKE) --no-print-directory DESIGN=$$name signoff-design || status=1; \
 	done; \
 	exit $$status
 
 # one design; the placed netlist is the golden of the layout equivalence fault
-signoff-design: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/place.v
+signoff-design: $(SYNTH_NETLIST) $(BUILD)/final.odb $(if $(IS_ECO),,$(BUILD)/place.v)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -263,7 +277,7 @@ CI_PLACED_STEPS = ci-early ci-floorplan
 CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
 CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
-CI_DESIGNS = $(DESIGN_NAMES)
+CI_DESIGNS = $(LAYOUT_NAMES)
 .PHONY: $(CI_STEPS) ci-formal
 
 ci-function:
