@@ -66,7 +66,7 @@
       "+test=registers +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
-      "+test=backpressure +seed=9",
+      "+test=waiting +seed=9",
       "+test=same_page +seed=10",
       "+test=walker +seed=11",
       "+test=stalls +seed=12"
