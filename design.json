@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 10,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -55,7 +55,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 8,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -1766,6 +1766,7 @@ module sru_tb;
   // scaled to the window
   localparam int REPORT_WARMUP = 800;
   localparam int REPORT_WINDOW = 4000;
+  localparam int SYN5_WARMUP = 20000;
   localparam int REPORT_PORTS = LOOKUP_PORTS + 3;
 
   longint not_ready_total [REPORT_PORTS] = '{default: 0};

@@ -35,6 +35,15 @@
     longint first_fills;
     longint first_probes;
     longint first_evictions;
+    longint first_answers;
+    longint first_synonyms;
+    longint second_start;
+    longint second_lookups;
+    longint second_l2;
+    longint second_answers;
+    longint second_synonyms;
+    longint dropped [2];
+    longint read_at;
     int window;
     window = 4000;
     watchdog_cycles = 40000;
@@ -69,6 +78,38 @@
              real'(accepted_probes - first_probes) / window, real'(accepted_evictions - first_evictions) / window);
     $display("FIGURE lookups_per_cycle %.3f", real'(accepted_lookups - first_lookups) / window);
     $display("FIGURE reverse_ops_per_cycle %.3f", real'(accepted_l2 - first_l2) / window);
+    drain(100);
+
+    // the same traffic with 5% of probes under the second name
+    // The share of probes answered synonym climbs for many thousand cycles after the switch, because
+    // a marked page keeps has_remap until all its lines are evicted, so the window waits for that.
+    probe_second_pct = 5;
+    traffic(100, 100, 100, 100);
+    second_start = cycle + SYN5_WARMUP;
+    fork
+      begin
+        wait (cycle >= second_start - READ_LEAD);
+        read_counter(EV_INSTALLS_DROPPED, dropped[0], read_at);
+        wait (cycle >= second_start + window - READ_LEAD);
+        read_counter(EV_INSTALLS_DROPPED, dropped[1], read_at);
+      end
+      begin
+        wait_cycles(SYN5_WARMUP);
+        first_lookups = accepted_lookups;
+        first_l2 = accepted_l2;
+        first_answers = probe_answers_total;
+        first_synonyms = synonyms_total;
+        wait_cycles(window);
+        second_lookups = accepted_lookups - first_lookups;
+        second_l2 = accepted_l2 - first_l2;
+        second_answers = probe_answers_total - first_answers;
+        second_synonyms = synonyms_total - first_synonyms;
+      end
+    join
+    $display("FIGURE lookups_per_cycle_syn5 %.3f", real'(second_lookups) / window);
+    $display("FIGURE reverse_ops_per_cycle_syn5 %.3f", real'(second_l2) / window);
+    $display("at 5%% synonym probes: %0d installs dropped", dropped[1] - dropped[0]);
+    $display("at 5%% synonym probes: %0d of %0d probes answered synonym", second_synonyms, second_answers);
     drain(100);
   endtask
 
@@ -877,6 +918,108 @@
                    "install that met the walker");
   endtask
 
+  // For each walker in turn, eight sweeps at once, one in every place, while the lookup ports hold
+  // that walker's half and leave every other half idle. The half is held for twice the shortest
+  // sweep after the first eviction, and its walker then finishes at idle speed. Each page names
+  // two rows of the busy half, half a macro apart, so that one of them lies far beyond the rows
+  // that the forced slots reach while the half is held, wherever the walker's pointer stands.
+  task automatic sweep_every_place();
+    int bank;
+    int half;
+    int offset;
+    int row;
+    int pages [$];
+    int tags [$];
+    key_t keys [$];
+    key_t leads [$];
+    ppn_t ppn;
+    bit saturate;
+    int early_gaps;
+    longint start;
+    longint first_slot;
+    logic [31:0] done_before;
+    string what;
+
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      bank = walker / STACK;
+      half = walker % STACK;
+      what = $sformatf("sweep in every place, remap bank %0d half %0d busy", bank, half);
+      offset = $urandom_range(HALF_ROWS - 1);
+
+      // a page for each place, with an entry in two rows of the busy half
+      pages.delete();
+      keys.delete();
+      leads.delete();
+      for (int i = 0; i < SWEEP_PLACES; i++) begin
+        do ppn = random_ppn(); while (sets.exists(set_id_of(ppn)));
+        pages.push_back(add_page(ppn, random_key(), random_key()));
+        fill_times(ppn, page_owner[pages[i]], 1);
+        for (int k = 0; k < 2; k++) begin
+          row = half * HALF_ROWS + (offset + 8 * i + k * HALF_ROWS / 2) % HALF_ROWS;
+          keys.push_back(key_at_index(row * REMAP_BANKS + bank));
+          leads.push_back(page_owner[pages[i]]);
+          void'(push_probe(ppn, keys[$]));
+        end
+      end
+      drain(30);
+      lookups_expect(keys, 1'b1, leads, $sformatf("%s: alias before the sweeps", what));
+      reg_read(counter_address(EV_SWEEPS_DONE), done_before);
+
+      // hold the half, and evict the eight pages after 200 cycles
+      tags.delete();
+      lookup_gaps.delete();
+      saturate = 1'b1;
+      start = -1;
+      fork
+        begin
+          while (saturate) begin
+            for (int p = 0; p < LOOKUP_PORTS; p++) begin
+              while (lookup_queue[p].size() < 2) void'(push_lookup(p, key_in_half(bank, half, $urandom_range(1))));
+            end
+            @(posedge clk);
+          end
+        end
+        begin
+          wait_cycles(100);
+          gap_watch = 1'b1;
+          wait_cycles(100);
+          foreach (pages[i]) begin
+            tags.push_back(push_evict(page_ppn[pages[i]], 1));
+            page_lines[pages[i]] = 0;
+          end
+          wait_evict(tags[0]);
+          start = evict_accepted[tags[0]];
+          wait (cycle >= start + 2 * SWEEP_MIN_CYCLES);
+          gap_watch = 1'b0;
+          saturate = 1'b0;
+        end
+      join
+
+      // the first slot of the busy half against the forced-slot limit
+      early_gaps = 0;
+      first_slot = -1;
+      foreach (lookup_gaps[i]) begin
+        if (lookup_gaps[i] <= start) early_gaps++;
+        else if (first_slot < 0) first_slot = lookup_gaps[i] - start;
+      end
+      $display("%s: first walker slot %0d cycles after the first eviction", what, first_slot);
+      checks_lookup++;
+      if (early_gaps > 0) fail($sformatf("%s: %0d edges without a lookup response before the sweeps", what, early_gaps));
+      if (first_slot < 0) begin
+        fail($sformatf("%s: no walker slot in the busy half within %0d cycles after the first eviction", what,
+                       2 * SWEEP_MIN_CYCLES));
+      end else if (first_slot > FIRST_SLOT_LIMIT) begin
+        fail($sformatf("%s: first walker slot %0d cycles after the first eviction, limit %0d", what, first_slot,
+                       FIRST_SLOT_LIMIT));
+      end
+
+      // every place freed, with no alias left
+      drain(30);
+      wait_sweeps_done(done_before + SWEEP_PLACES, what);
+      lookups_expect(keys, 1'b0, '{'0}, $sformatf("%s: alias after the sweeps", what));
+    end
+  endtask
+
   // the walker against a full remap table, and installs that meet it on the row it has just read
   task automatic test_walker();
     int swept;
@@ -913,6 +1056,7 @@
     // ones, so it keeps catching up with the installs and reads rows just before they are written
     for (int bank = 0; bank < REMAP_BANKS; bank++) chase_walker(bank, 3, live, sweeps);
     test_saturated_sweep(sweeps);
+    sweep_every_place();
     drain(50);
     check_counters("walker");
   endtask
