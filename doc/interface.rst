@@ -788,10 +788,11 @@ by its master and served when the port becomes ready.
 Eviction without a place reservation (``sru_eco1``)
 ---------------------------------------------------
 
-``sru_eco1`` is ``sru`` with a new eviction rule, made as a functional ECO of
-the released layout. Its ports, pins, payloads, registers and counters are
-those of ``sru``, and every rule above holds for it except the ones in this
-section.
+``sru_eco1`` is ``sru`` with 16 sweep places in place of 8 and a new
+eviction rule, made as a functional ECO of the released layout. Its ports,
+pins, payloads, registers and counters are those of ``sru``, and every rule
+above holds for it except the ones in this section. Where a rule above
+names 8 places, ``sru_eco1`` has 16.
 
 The eviction port issues its queue head without a sweep-place credit. The
 bank decides, when it applies the eviction, whether a sweep can start.
@@ -814,7 +815,7 @@ A place is free for this decision when it is not valid, no sweep decided
 earlier has taken it, and the eviction that the banks decided in the cycle
 before has not claimed it. That eviction claims a place whatever its outcome,
 because its outcome comes too late to be counted. Two evictions therefore
-never take the last place, and the unit never holds more than 8 sweeps. An
+never take the last place, and the unit never holds more than 16 sweeps. An
 eviction can be answered not done while the last place is still free, in the
 cycle after another eviction was decided.
 

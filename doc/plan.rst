@@ -868,13 +868,17 @@ Released ``sru`` meets 2.6 reverse-map operations a cycle only while about
 section Throughput and synonym rate). Each synonym page later costs a sweep,
 a sweep holds one of the 8 places for about 470 cycles, and the eviction
 port reserves a place for each eviction for about four cycles, so with P
-places held it issues at most (8 - P) / 4 evictions a cycle. ``sru_eco1``
-removes the reservation. The eviction port issues freely, and the bank
+places held it issues at most (8 - P) / 4 evictions a cycle. Once the
+pages that synonym probes mark have built up, after some 20,000 cycles at
+5%, the 8 places themselves cannot serve the sweeps, and the figure falls
+to about 2.16 ("Models", section Choice). ``sru_eco1`` doubles the places
+to 16 and removes the reservation. The eviction port issues freely, and the bank
 answers an eviction that needs a sweep while no place is free as not done,
 so that the eviction is issued again once a place is freed (interface
 specification, section Eviction without a place reservation). Nothing
 waits inside a bank, and a sweep keeps its place until every row is
-visited.
+visited. The eight added places take load enables on the free-running
+clock rather than clock gates, so that the released clock tree is kept.
 
 The change is made on the released layout. The RTL and scripts of ``sru``
 stay as they are, so that ``make`` rebuilds the released database byte for

@@ -1,13 +1,12 @@
-RTL and bench change of the functional ECO sru_eco1: the eviction port issues without a sweep-place
-reservation, and an eviction that needs a sweep while no place is free is answered not done at its
-bank and issued again once a place is free (interface specification, Eviction without a place
-reservation). Applied by make to a copy of rtl/ and tb/ in build/sru_eco1/src/.
+RTL and bench change of the functional ECO sru_eco1: 16 sweep places in place of 8, and an
+eviction port that issues without a place reservation, with an eviction that needs a sweep while no
+place is free answered not done at its bank and issued again once a place is free (interface
+specification, Eviction without a place reservation). Applied by make to a copy of rtl/ and tb/ in
+build/sru_eco1/src/.
 
-diff --git a/rtl/sru.sv b/rtl/sru.sv
-index 23f8cab..b736a3b 100644
 --- a/rtl/sru.sv
 +++ b/rtl/sru.sv
-@@ -246,7 +246,6 @@ module sru
+@@ -246,7 +246,6 @@
    logic [L2_REQ_W-1:0] probe_issue;
    logic probe_result_valid;
    probe_rsp_t probe_result;
@@ -15,7 +14,7 @@ index 23f8cab..b736a3b 100644
    logic evict_issue_valid;
    logic evict_issue_ready;
    logic [EVICT_REQ_W-1:0] evict_issue;
-@@ -267,6 +266,9 @@ module sru
+@@ -267,6 +266,9 @@
      .issue_valid(fill_issue_valid),
      .issue_ready(fill_issue_ready),
      .issue_data(fill_issue),
@@ -25,7 +24,7 @@ index 23f8cab..b736a3b 100644
      .result_valid(fill_result_valid),
      .result_data(fill_result),
      .rsp_valid(fill_rsp_valid),
-@@ -290,6 +292,9 @@ module sru
+@@ -290,6 +292,9 @@
      .issue_valid(probe_issue_valid),
      .issue_ready(probe_issue_ready),
      .issue_data(probe_issue),
@@ -35,7 +34,7 @@ index 23f8cab..b736a3b 100644
      .result_valid(probe_result_valid),
      .result_data(probe_result),
      .rsp_valid(probe_rsp_valid),
-@@ -297,11 +302,17 @@ module sru
+@@ -297,11 +302,17 @@
      .rsp_data(probe_rsp_data)
    );
  
@@ -54,7 +53,7 @@ index 23f8cab..b736a3b 100644
    ) u_evict_port (
      .clk(clk),
      .rst(rst),
-@@ -310,10 +321,13 @@ module sru
+@@ -310,10 +321,13 @@
      .req_valid(evict_req_valid),
      .req_ready(evict_req_ready),
      .req_data(evict_req_data),
@@ -69,7 +68,7 @@ index 23f8cab..b736a3b 100644
      .result_valid(1'b0),
      .result_data(1'b0),
      .rsp_valid(),
-@@ -326,7 +340,6 @@ module sru
+@@ -326,7 +340,6 @@
  
    replay_t probe_replay;
    install_t probe_install;
@@ -77,7 +76,7 @@ index 23f8cab..b736a3b 100644
    logic evict_result_sweep;
    ppn_t evict_result_ppn;
    rm_slot_t evict_result_slot;
-@@ -334,6 +347,8 @@ module sru
+@@ -334,6 +347,8 @@
    logic done_issue_ready;
    rm_slot_t done_issue;
    logic done_result_valid;
@@ -86,7 +85,7 @@ index 23f8cab..b736a3b 100644
  
    // count errors are counted inside the reverse-map crossbar
    /* verilator lint_off PINCONNECTEMPTY */
-@@ -355,6 +370,7 @@ module sru
+@@ -355,6 +370,7 @@
      .done_issue_valid(done_issue_valid),
      .done_issue_ready(done_issue_ready),
      .done_issue(done_issue),
@@ -94,7 +93,7 @@ index 23f8cab..b736a3b 100644
      .fill_result_valid(fill_result_valid),
      .fill_result(fill_result),
      .probe_result_valid(probe_result_valid),
-@@ -362,11 +378,14 @@ module sru
+@@ -362,11 +378,14 @@
      .probe_replay(probe_replay),
      .probe_install(probe_install),
      .evict_result_valid(evict_result_valid),
@@ -109,7 +108,7 @@ index 23f8cab..b736a3b 100644
      .event_inc(unit_events[LOOKUP_PORTS + 1])
    );
    /* verilator lint_on PINCONNECTEMPTY */
-@@ -408,11 +427,14 @@ module sru
+@@ -408,11 +427,14 @@
      .rst(rst),
      .scan_en(scan_en),
      .evict_issue(evict_issue_valid && evict_issue_ready),
@@ -125,7 +124,7 @@ index 23f8cab..b736a3b 100644
      .sweep_places(sweep_places),
      .walk_req(walk_req),
      .walk_force(walk_force),
-@@ -428,4 +450,34 @@ module sru
+@@ -428,4 +450,34 @@
    // the flow stitches the chains
    assign scan_out = '0;
  
@@ -160,11 +159,9 @@ index 23f8cab..b736a3b 100644
 +`endif
 +
  endmodule
-diff --git a/rtl/sru_l2_port.sv b/rtl/sru_l2_port.sv
-index 2ff6810..5e45292 100644
 --- a/rtl/sru_l2_port.sv
 +++ b/rtl/sru_l2_port.sv
-@@ -4,6 +4,7 @@ module sru_l2_port
+@@ -4,6 +4,7 @@
    parameter int REQ_W = L2_REQ_W,
    parameter int RSP_W = FILL_RSP_W,
    parameter bit HAS_RESPONSE = 1'b1,
@@ -172,7 +169,7 @@ index 2ff6810..5e45292 100644
    parameter int REQ_DEPTH = 4,
    parameter int RSP_DEPTH = 8
  ) (
-@@ -21,6 +22,13 @@ module sru_l2_port
+@@ -21,6 +22,13 @@
    input  logic issue_ready,
    output logic [REQ_W-1:0] issue_data,
  
@@ -186,7 +183,7 @@ index 2ff6810..5e45292 100644
    // the eviction port has no response side
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic result_valid,
-@@ -47,10 +55,12 @@ module sru_l2_port
+@@ -47,10 +55,12 @@
    logic req_pop;
    logic req_clk;
    logic rsp_credit;
@@ -200,7 +197,7 @@ index 2ff6810..5e45292 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -84,8 +94,86 @@ module sru_l2_port
+@@ -84,8 +94,86 @@
  
    // in-order issue
  
@@ -289,11 +286,20 @@ index 2ff6810..5e45292 100644
  
    if (HAS_RESPONSE) begin : gen_response
      logic [RSP_DEPTH-1:0][RSP_W-1:0] rsp_entries;
-diff --git a/rtl/sru_rm_bank.sv b/rtl/sru_rm_bank.sv
-index e47733b..101ffb3 100644
+--- a/rtl/sru_pkg.sv
++++ b/rtl/sru_pkg.sv
+@@ -17,7 +17,7 @@
+   parameter int SRAM_WIDTH = 128;
+ 
+   parameter int LOOKUP_PORTS = 4;
+-  parameter int SWEEP_PLACES = 8;
++  parameter int SWEEP_PLACES = 16;
+   parameter int WALK_FORCE_CYCLES = 64;
+ 
+   // one walker for each macro of a remap bank
 --- a/rtl/sru_rm_bank.sv
 +++ b/rtl/sru_rm_bank.sv
-@@ -17,6 +17,7 @@ module sru_rm_bank
+@@ -17,6 +17,7 @@
    input  evict_req_t evict_bus,
    input  rm_slot_t done_bus,
    /* verilator lint_on UNUSEDSIGNAL */
@@ -301,7 +307,7 @@ index e47733b..101ffb3 100644
  
    output logic [WB_COUNT_W-1:0] buffer_count,
  
-@@ -390,10 +391,12 @@ module sru_rm_bank
+@@ -390,10 +391,12 @@
    // whether an op writes is settled per way before the match arrives
    logic [1:0] way_writes;
  
@@ -315,7 +321,7 @@ index e47733b..101ffb3 100644
    end
  
    assign write_valid = s2_op[DONE] || fill_install || |(select & way_writes);
-@@ -751,6 +754,7 @@ module sru_rm_bank
+@@ -751,6 +754,7 @@
    buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && drain_count == '0 && buffer_count == WB_COUNT_W'(ENTRIES)));
    tail_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s2_valid && drain_count == '0 && buffer_count == WB_COUNT_W'(ENTRIES)));
    one_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
@@ -323,11 +329,9 @@ index e47733b..101ffb3 100644
    no_request_in_init: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(init_active && s1_valid));
  
  endmodule
-diff --git a/rtl/sru_rm_xbar.sv b/rtl/sru_rm_xbar.sv
-index c93cbfd..5f3a6f1 100644
 --- a/rtl/sru_rm_xbar.sv
 +++ b/rtl/sru_rm_xbar.sv
-@@ -19,6 +19,7 @@ module sru_rm_xbar
+@@ -19,6 +19,7 @@
    input  logic done_issue_valid,
    output logic done_issue_ready,
    input  rm_slot_t done_issue,
@@ -335,7 +339,7 @@ index c93cbfd..5f3a6f1 100644
  
    output logic fill_result_valid,
    output fill_rsp_t fill_result,
-@@ -27,11 +28,14 @@ module sru_rm_xbar
+@@ -27,11 +28,14 @@
    output replay_t probe_replay,
    output install_t probe_install,
    output logic evict_result_valid,
@@ -350,7 +354,7 @@ index c93cbfd..5f3a6f1 100644
  
    output logic [EVENTS-1:0][EVENT_INC_W-1:0] event_inc
  );
-@@ -209,6 +213,7 @@ module sru_rm_xbar
+@@ -209,6 +213,7 @@
        .probe_bus(probe_bus),
        .evict_bus(evict_bus),
        .done_bus(done_bus),
@@ -358,7 +362,7 @@ index c93cbfd..5f3a6f1 100644
        .buffer_count(buffer_count[b]),
        .fill_result_valid(bank_fill_valid[b]),
        .fill_result(bank_fill[b]),
-@@ -268,6 +273,7 @@ module sru_rm_xbar
+@@ -268,6 +273,7 @@
  
    logic [3:1] probe_sent;
    logic [3:1] evict_sent;
@@ -366,7 +370,7 @@ index c93cbfd..5f3a6f1 100644
    lookup_req_t probe_shadow2;
    lookup_req_t probe_shadow3;
    ppn_t evict_shadow2;
-@@ -278,9 +284,11 @@ module sru_rm_xbar
+@@ -278,9 +284,11 @@
      if (rst) begin
        probe_sent <= '0;
        evict_sent <= '0;
@@ -378,7 +382,7 @@ index c93cbfd..5f3a6f1 100644
      end
    end
  
-@@ -312,6 +320,13 @@ module sru_rm_xbar
+@@ -312,6 +320,13 @@
      end
    end
  
@@ -392,7 +396,7 @@ index c93cbfd..5f3a6f1 100644
    // result registers
  
    logic probe_cross;
-@@ -327,11 +342,13 @@ module sru_rm_xbar
+@@ -327,11 +342,13 @@
        fill_result_valid <= 1'b0;
        probe_result_valid <= 1'b0;
        evict_result_valid <= 1'b0;
@@ -406,7 +410,7 @@ index c93cbfd..5f3a6f1 100644
        done_result_valid <= any_done_valid;
      end
    end
-@@ -412,8 +429,8 @@ module sru_rm_xbar
+@@ -412,8 +429,8 @@
      event_inc[EV_FILL_VICTIMS] = EVENT_INC_W'(fill_result_valid && fill_result.victim);
      event_inc[EV_PROBES] = EVENT_INC_W'(probe_result_valid);
      event_inc[EV_SYNONYMS] = EVENT_INC_W'(probe_result_valid && probe_synonym);
@@ -417,11 +421,9 @@ index c93cbfd..5f3a6f1 100644
      event_inc[EV_CONFLICT_STALLS] = EVENT_INC_W'(stalls);
    end
  
-diff --git a/rtl/sru_sweep.sv b/rtl/sru_sweep.sv
-index 01fdd7c..7a6abc7 100644
 --- a/rtl/sru_sweep.sv
 +++ b/rtl/sru_sweep.sv
-@@ -6,11 +6,14 @@ module sru_sweep
+@@ -6,11 +6,14 @@
    input  logic scan_en,
  
    input  logic evict_issue,
@@ -437,7 +439,15 @@ index 01fdd7c..7a6abc7 100644
  
    output sweep_place_t [SWEEP_PLACES-1:0] sweep_places,
  
-@@ -40,7 +43,7 @@ module sru_sweep
+@@ -28,6 +31,7 @@
+ );
+ 
+   localparam int PLACE_BITS = $clog2(SWEEP_PLACES);
++  localparam int GATED_PLACES = 8;
+   localparam int PLACE_COUNT_W = $clog2(SWEEP_PLACES + 1);
+   localparam int VISIT_W = WALK_ROW_BITS + 1;
+   localparam int WAIT_W = $clog2(WALK_FORCE_CYCLES + 1);
+@@ -40,7 +44,7 @@
    logic free;
    logic [PLACE_BITS-1:0] done_place;
  
@@ -446,7 +456,7 @@ index 01fdd7c..7a6abc7 100644
  
    always_comb begin
      allocate_place = '0;
-@@ -67,9 +70,9 @@ module sru_sweep
+@@ -67,9 +71,9 @@
      end
    end
  
@@ -459,7 +469,7 @@ index 01fdd7c..7a6abc7 100644
  
    logic [PLACE_COUNT_W-1:0] free_places;
    logic [PLACE_COUNT_W-1:0] evicts_in_flight;
-@@ -79,21 +82,15 @@ module sru_sweep
+@@ -79,21 +83,15 @@
    assign free_places_next = free_places - PLACE_COUNT_W'(allocate) + PLACE_COUNT_W'(free);
    assign evicts_resolved_next = evicts_in_flight - PLACE_COUNT_W'(evict_result_valid);
  
@@ -483,18 +493,74 @@ index 01fdd7c..7a6abc7 100644
      end
    end
  
-@@ -234,5 +231,6 @@ module sru_sweep
+@@ -104,7 +102,7 @@
+   ppn_t [SWEEP_PLACES-1:0] place_ppn;
+   rm_slot_t [SWEEP_PLACES-1:0] place_slot;
+ 
+-  for (genvar i = 0; i < SWEEP_PLACES; i++) begin : gen_place
++  for (genvar i = 0; i < GATED_PLACES; i++) begin : gen_place
+     logic load;
+     logic place_clk;
+     ppn_t ppn;
+@@ -150,6 +148,48 @@
+     assign place_complete[i] = place_valid[i] && &walker_complete[i];
+   end
+ 
++  // The places added by the ECO take load enables on the free-running
++  // clock, so that the released clock tree gains no clock gate.
++  for (genvar i = GATED_PLACES; i < SWEEP_PLACES; i++) begin : gen_added_place
++    logic load;
++    logic place_clk;
++    ppn_t ppn;
++    rm_slot_t slot;
++    logic [WALKERS-1:0][VISIT_W-1:0] visits;
++
++    assign load = allocate && allocate_place == PLACE_BITS'(i);
++
++    assign place_clk = clk;
++
++    always_ff @(posedge place_clk) begin
++      if (load) begin
++        ppn <= evict_result_ppn;
++        slot <= evict_result_slot;
++      end
++    end
++
++    // a visit counts only for a place that was valid when the row was compared
++    always_ff @(posedge place_clk) begin
++      if (rst || load) begin
++        visits <= '0;
++      end else begin
++        for (int w = 0; w < WALKERS; w++) begin
++          if (place_valid[i] && walk_done[w] && !walker_complete[i][w]) begin
++            visits[w] <= visits[w] + 1'b1;
++          end
++        end
++      end
++    end
++
++    for (genvar w = 0; w < WALKERS; w++) begin : gen_complete
++      assign walker_complete[i][w] = visits[w][VISIT_W-1];
++    end
++
++    assign place_ppn[i] = ppn;
++    assign place_slot[i] = slot;
++    assign place_complete[i] = place_valid[i] && &walker_complete[i];
++  end
++
+   always_comb begin
+     for (int i = 0; i < SWEEP_PLACES; i++) begin
+       sweep_places[i].valid = place_valid[i];
+@@ -234,5 +274,6 @@
    place_for_every_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && &place_valid));
    done_only_when_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(free && !done_busy));
    resolve_only_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(evict_result_valid && evicts_in_flight == '0));
 +  sweeps_within_places: assert property (@(posedge clk) disable iff (rst !== 1'b0) free_places >= PLACE_COUNT_W'(allocate) + PLACE_COUNT_W'(evict_taken));
  
  endmodule
-diff --git a/tb/sru_tb.sv b/tb/sru_tb.sv
-index a8f94cf..5d8dd1e 100644
 --- a/tb/sru_tb.sv
 +++ b/tb/sru_tb.sv
-@@ -166,12 +166,14 @@ module sru_tb;
+@@ -166,12 +166,14 @@
    } way_t;
  
    // event counts that depend on the grant order are kept as ranges, so that states
@@ -510,7 +576,7 @@ index a8f94cf..5d8dd1e 100644
      int done;
      int errors_low;
      int errors_high;
-@@ -187,6 +189,7 @@ module sru_tb;
+@@ -187,6 +189,7 @@
        other.nf = nf;
        other.np = np;
        other.ne = ne;
@@ -518,7 +584,7 @@ index a8f94cf..5d8dd1e 100644
        other.done = done;
        other.errors_low = errors_low;
        other.errors_high = errors_high;
-@@ -220,6 +223,7 @@ module sru_tb;
+@@ -220,6 +223,7 @@
      function string signature();
        string text;
        text = $sformatf("%h.%h.%0d.%0d.%0d.%0d", ways[0], ways[1], nf, np, ne, done);
@@ -526,7 +592,7 @@ index a8f94cf..5d8dd1e 100644
        foreach (fill_pred[i]) text = {text, $sformatf(":%h", fill_pred[i])};
        text = {text, "/"};
        foreach (probe_pred[i]) text = {text, $sformatf(":%h%h", probe_pred[i], probe_gen[i])};
-@@ -235,6 +239,7 @@ module sru_tb;
+@@ -235,6 +239,7 @@
      longint probe_accept [$];
      evict_req_t evicts [$];
      longint evict_accept [$];
@@ -534,7 +600,7 @@ index a8f94cf..5d8dd1e 100644
      int fill_base;
      int probe_base;
      int evict_base;
-@@ -356,14 +361,21 @@ module sru_tb;
+@@ -356,14 +361,21 @@
          end
        end
      end
@@ -558,7 +624,7 @@ index a8f94cf..5d8dd1e 100644
      endcase
    endfunction
  
-@@ -371,42 +383,57 @@ module sru_tb;
+@@ -371,42 +383,57 @@
      case (op)
        OP_FILL: apply_fill(c, s.fills[c.nf - s.fill_base], s.fill_gen[c.nf - s.fill_base]);
        OP_PROBE: apply_probe(c, s.probes[c.np - s.probe_base]);
@@ -632,7 +698,7 @@ index a8f94cf..5d8dd1e 100644
      while (layer.first(depth)) begin
        c = layer[depth].pop_front();
        if (layer[depth].size() == 0) layer.delete(depth);
-@@ -420,28 +447,27 @@ module sru_tb;
+@@ -420,28 +447,27 @@
          if (has_next(s, c, kind, kind == op ? 64'h7fffffffffffffff : limit)) begin
            n = c.copy();
            step(s, n, kind);
@@ -674,7 +740,7 @@ index a8f94cf..5d8dd1e 100644
          end
        end
      end
-@@ -452,7 +478,10 @@ module sru_tb;
+@@ -452,7 +478,10 @@
      int lowest;
      bit live;
      lowest = s.evict_base + s.evicts.size();
@@ -686,7 +752,7 @@ index a8f94cf..5d8dd1e 100644
      while (s.fill_base < s.obs_fill) begin
        void'(s.fills.pop_front());
        void'(s.fill_gen.pop_front());
-@@ -467,6 +496,7 @@ module sru_tb;
+@@ -467,6 +496,7 @@
      while (s.evict_base < lowest) begin
        void'(s.evicts.pop_front());
        void'(s.evict_accept.pop_front());
@@ -694,7 +760,7 @@ index a8f94cf..5d8dd1e 100644
        s.evict_base++;
      end
      // a generation also lives on in any order that has yet to apply the fill that makes it
-@@ -548,7 +578,7 @@ module sru_tb;
+@@ -548,7 +578,7 @@
  
    function automatic void model_force_evict(rm_set s, int target);
      bit all_done = 1'b1;
@@ -703,7 +769,7 @@ index a8f94cf..5d8dd1e 100644
      if (all_done) return;
      settle(s, OP_EVICT, target, 64'h7fffffffffffffff);
      s.cands = settled;
-@@ -571,9 +601,11 @@ module sru_tb;
+@@ -571,9 +601,11 @@
    endfunction
  
    function automatic void model_force_all();
@@ -715,7 +781,7 @@ index a8f94cf..5d8dd1e 100644
    endfunction
  
    // remap table model, each probe synonym a possible install
-@@ -1072,8 +1104,9 @@ module sru_tb;
+@@ -1072,8 +1104,9 @@
      accepted_probes++;
    endtask
  
@@ -727,7 +793,7 @@ index a8f94cf..5d8dd1e 100644
    task automatic take_evict_request();
      rm_set s;
      force_t f;
-@@ -1081,6 +1114,7 @@ module sru_tb;
+@@ -1081,6 +1114,7 @@
      evict_order.push_back('{due: 0, set_id: set_id_of(evict_cur.req.ppn), index: s.evict_base + s.evicts.size()});
      s.evicts.push_back(evict_cur.req);
      s.evict_accept.push_back(cycle);
@@ -735,7 +801,7 @@ index a8f94cf..5d8dd1e 100644
      if (evict_cur.tag != 0) evict_accepted[evict_cur.tag] = cycle;
      if (evict_order.size() > 6) begin
        f = evict_order.pop_front();
-@@ -1635,6 +1669,18 @@ module sru_tb;
+@@ -1635,6 +1669,18 @@
      return tag;
    endfunction
  
@@ -754,7 +820,7 @@ index a8f94cf..5d8dd1e 100644
    task automatic wait_fill(int tag, output fill_rsp_t rsp);
      int waited = 0;
      while (!fill_answer.exists(tag) && waited < 20000) begin
-@@ -1958,6 +2004,7 @@ module sru_tb;
+@@ -1959,6 +2005,7 @@
        "stalls": test_stalls();
        "idle_half": test_idle_half();
        "busy_half": test_busy_half();
@@ -762,11 +828,9 @@ index a8f94cf..5d8dd1e 100644
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_run(test);
-diff --git a/tb/sru_tb_tests.svh b/tb/sru_tb_tests.svh
-index 1a178d0..19b103f 100644
 --- a/tb/sru_tb_tests.svh
 +++ b/tb/sru_tb_tests.svh
-@@ -1253,3 +1253,229 @@
+@@ -1397,3 +1397,229 @@
      drain(900);
      check_counters("busy half");
    endtask
