@@ -236,6 +236,7 @@ foreach entry $pins {
 # A new cell goes to the middle of its loads, once they have a place. A new
 # register goes among the start cells that its own cone touches.
 set target {}
+set unplaced {}
 proc mean {places} {
   set x 0
   set y 0
@@ -264,9 +265,45 @@ foreach register $registers {
     }
   }
   if {[llength $places] == 0} {
-    utl::error FLW 976 "ECO: register $name touches no cell of the start"
+    lappend unplaced $name
+    continue
   }
   dict set target $name [mean $places]
+}
+
+# A register whose cone holds only new cells goes among the start cells of
+# its own unit, the longest prefix of its name that start cells share.
+if {[llength $unplaced]} {
+  set unit_sum {}
+  foreach inst [$block getInsts] {
+    set parts [split [$inst getName] .]
+    lassign [centre $inst] x y
+    for {set depth 1} {$depth < [llength $parts]} {incr depth} {
+      set prefix [join [lrange $parts 0 [expr {$depth - 1}]] .]
+      if {[dict exists $unit_sum $prefix]} {
+        lassign [dict get $unit_sum $prefix] sum_x sum_y count
+        dict set unit_sum $prefix [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+      } else {
+        dict set unit_sum $prefix [list $x $y 1]
+      }
+    }
+  }
+}
+foreach name $unplaced {
+  set parts [split $name .]
+  set found 0
+  for {set depth [expr {[llength $parts] - 1}]} {$depth >= 1} {incr depth -1} {
+    set prefix [join [lrange $parts 0 [expr {$depth - 1}]] .]
+    if {[dict exists $unit_sum $prefix]} {
+      lassign [dict get $unit_sum $prefix] sum_x sum_y count
+      dict set target $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    utl::error FLW 976 "ECO: register $name touches no cell of the start and shares no unit with one"
+  }
 }
 set waiting [lmap cell $cells {lindex $cell 0}]
 while {[llength $waiting]} {
