@@ -348,6 +348,16 @@ A record of each run that decided something follows the table.
      - 0
      - 15,477 (sign-off)
      - `r31-release.rst`_
+   * - r32
+     - the ECO's rule: model against the bench at 0 to 10%, candidates in
+       the model and as RTL, the steady state at 5%; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r32-eco-rule.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -439,3 +449,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r29-workload-at-8.rst: r29-workload-at-8.rst
 .. _r30-derivative-layout.rst: r30-derivative-layout.rst
 .. _r31-release.rst: r31-release.rst
+.. _r32-eco-rule.rst: r32-eco-rule.rst
