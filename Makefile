@@ -239,10 +239,10 @@ model:
 include checks/checks.mk
 
 # SIGNOFF_FLAGS=--release for a release
-# Both designs are built, their layouts side by side at the pinned thread
-# count, and then signed off one after the other, since a whole sign-off
-# takes about 36 GB. A functional ECO is left out, since it starts from the
-# finished layout of its base design (eco/README.rst).
+# The layouts are built side by side at the pinned thread count, and every
+# design is then signed off one after the other, since a whole sign-off
+# takes about 36 GB. A functional ECO is built in its turn, from the final
+# layout of its base design (eco/README.rst).
 signoff:
 	@mkdir -p build; status=0; \
 	for name in $(LAYOUT_NAMES); do \
@@ -250,7 +250,7 @@ signoff:
 	        > build/layout-$$name.log 2>&1 & \
 	done; \
 	wait; \
-	for name in $(LAYOUT_NAMES); do \
+	for name in $(DESIGN_NAMES); do \
 	    $(MAKE) --no-print-directory DESIGN=$$name signoff-design || status=1; \
 	done; \
 	exit $$status
@@ -274,8 +274,8 @@ include views/handoff.mk
 # without running.
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
-CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
-CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract $(if $(DESIGN_SUFFIX),,ci-eco-layout)
+CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal ci-eco-function) ci-xcheck
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 CI_DESIGNS = $(LAYOUT_NAMES)
 .PHONY: $(CI_STEPS) ci-formal
@@ -285,6 +285,20 @@ ci-function:
 
 ci-formal:
 	$(MAKE) --no-print-directory formal
+
+# The functional ECO of sru runs with sru: its bench on the patched copy
+# from the start, and its layout once sru is routed, from sru's final stage.
+CI_ECO = sru_eco1
+
+ci-eco-function:
+	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) source
+	signoff run signoff/$(CI_ECO).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco-function
+
+ci-eco-layout: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) final
+	signoff run signoff/$(CI_ECO).toml --only frozen,placement,macros,grid,routing,constrained,sdc,slack \
+	    --out $(CI_OUT)/eco-layout
+	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) eco-check check-eco-floorplan check-scan-shift
 
 ci-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early

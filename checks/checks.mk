@@ -5,7 +5,10 @@ CHECKS_OUT = $(if $(DESIGN_SUFFIX),$(BUILD)/checks,build/checks)
 endif
 CHECK_RTL_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
-CHECK_PLACED_DEF ?= $(BUILD)/place.def
+# A functional ECO has no placed stage of its own, and its RTL is the
+# patched copy.
+CHECK_PLACED_DEF ?= $(if $(IS_ECO),$(BUILD)/final.def,$(BUILD)/place.def)
+export CHECK_RTL_DIR = $(if $(IS_ECO),$(abspath $(ECO_SOURCE))/rtl,$(abspath rtl))
 CHECK_PLACED_SDC ?= $(BUILD)/place.sdc
 CHECK_FINAL_DEF ?= $(BUILD)/final.def
 CHECK_FINAL_SDC ?= $(BUILD)/final.sdc
@@ -18,7 +21,7 @@ export VIEW_NAME = $(DESIGN)
 
 CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix check-outline-placed \
     check-outline-final check-insertion-ss check-insertion-ff check-scan-shift check-pin-order check-macro-duty \
-    check-spine-bank
+    check-spine-bank $(ECO_CHECKS)
 
 .PHONY: checks $(CHECKS)
 

@@ -28,7 +28,7 @@ done
 # file lists
 case $mode in
   rtl)
-    rtl=${2:-$root/rtl}
+    rtl=${2:-${CHECK_RTL_DIR:-$root/rtl}}
     [[ -f $rtl/sru_pkg.sv ]] || fail "no RTL in $rtl"
     {
       [[ -s $defines ]] && echo "$defines"
@@ -46,7 +46,7 @@ case $mode in
     "$root/checks/cell_models.sh" "$out/cells" > "$libraries" || fail "no cell models"
     {
       [[ -s $defines ]] && echo "$defines"
-      printf '%s\n' "$root/rtl/sru_pkg.sv" "$netlist" "$root/tb/models/fakeram_256x128.sv" \
+      printf '%s\n' "${CHECK_RTL_DIR:-$root/rtl}/sru_pkg.sv" "$netlist" "$root/tb/models/fakeram_256x128.sv" \
         "$root/checks/xcheck_tb.sv"
     } > "$sources"
     ;;

@@ -14,6 +14,9 @@ ECO_SPARE_UM ?= 25
 
 .PHONY: source eco-check check-eco-floorplan
 
+# the ECO's own checks beside those of every design (checks/checks.mk)
+ECO_CHECKS = eco-check check-eco-floorplan eco-bad-inputs check-eco-frozen
+
 $(ECO_PATCH):
 	@echo "eco: no patch $(ECO_PATCH); give another with ECO_PATCH=FILE"; exit 1
 
@@ -118,3 +121,29 @@ eco-bad-inputs: $(BUILD)/final.odb
 	    openroad -no_splash -exit eco/check_floorplan.tcl > $(ECO_BAD)/floorplan.log 2>&1; \
 	    test $$? -eq 1 && grep -q '^FAIL  1 registers without a scan flop' $(ECO_BAD)/floorplan.log
 	@echo "eco bad inputs: the netlist check and the floorplan check both failed as expected"
+
+# The frozen table of the sign-off configuration carries this ECO's own
+# except list, so it is written from the edits and committed beside the
+# configuration. check-eco-frozen fails when the committed table is stale.
+ECO_FROZEN = signoff/$(DESIGN)_frozen.toml
+ECO_FROZEN_REASON = the ECO removes the start gates that its patch leaves without loads and the \
+    start registers that the patch drops, adds the patch's registers as scan flops on the clock leaf \
+    nearest their loads, and renames a register whose synthesized name changes with its reset value \
+    or enable, keeping its cell, place and clock leaf
+
+.PHONY: frozen-update check-eco-frozen
+
+$(ECO_WORK)/frozen.toml: $(BUILD)/eco.odb
+	{ echo "# written by make DESIGN=$(DESIGN) frozen-update from the ECO's edits (eco/edit.tcl)"; \
+	  echo "[frozen]"; \
+	  echo 'start = "$(ECO_START)/final.def"'; \
+	  echo 'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]'; \
+	  cat $(ECO_WORK)/frozen_except.txt; \
+	  echo 'reason = "$(strip $(ECO_FROZEN_REASON))"'; } > $@
+
+frozen-update: $(ECO_WORK)/frozen.toml
+	cp $< $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO_WORK)/frozen.toml
+	@cmp -s $< $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) differs from this ECO's edits; run make DESIGN=$(DESIGN) frozen-update"; exit 1; }
+	@echo "eco: $(ECO_FROZEN) matches this ECO's edits"

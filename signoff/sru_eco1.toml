@@ -1,4 +1,7 @@
-include = ["signoff/sru.limits.toml", "signoff/sru_common.toml"]
+# The [frozen] table comes from the ECO's own edits (make DESIGN=sru_eco1
+# frozen-update). Its start is the DEF of the rebuilt release database,
+# since sign-off cannot read the place and route tool's database.
+include = ["signoff/sru.limits.toml", "signoff/sru_common.toml", "signoff/sru_eco1_frozen.toml"]
 design = "designs/sru_eco1.json"
 patience = 3
 
@@ -12,14 +15,33 @@ synth = "build/sru_eco1/synth.v"
 def = "build/sru_eco1/$stage.def"
 gds = "build/sru_eco1/final.gds"
 
-# The ECO starts from the rebuilt release database of sru. Sign-off cannot
-# read the place and route tool's database, so it compares with the DEF
-# written from it in the same stage.
-[frozen]
-start = "build/sru/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_137859_", "u_regs.u_bridge.counter_clear$_SDFF_PP0_", "u_regs.u_bridge.counter_clear$_SDFF_PP1_"]
-reason = "the ECO removes the old gates that its patch leaves without loads, and renames each register whose synthesized name changes with its reset value or enable, keeping its cell, place and clock leaf. The list is that of the one-gate trial patch (eco/trial/one_gate.patch); each ECO run writes its own to build/sru_eco1/eco/frozen_except.txt"
+# targets of the ECO beside those of sru (interface specification, Targets
+# of sru_eco1): the workload's steady-state window at 5% synonym probes, and
+# slack no more than 2 ps under release 1.4's +13.4 ps setup at SS and
+# +5.1 ps hold at FF, in both modes
+[[goal]]
+figure = "bench_reverse_ops_per_cycle_syn5"
+min = 2.6
+
+[[goal]]
+figure = "bench_lookups_per_cycle_syn5"
+min = 3.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0114
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0031
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0114
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0031
 
 [power]
 mode = "func"
