@@ -7,14 +7,19 @@ STAMPS = $(BUILD)/stamps
 DESIGN_SUFFIX = $(if $(filter sru,$(DESIGN)),,_$(DESIGN))
 DESIGN_JSON = $(if $(DESIGN_SUFFIX),designs/$(DESIGN).json,design.json)
 DESIGN_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
-PIN_ORDER = views/$(if $(IS_ECO),$(ECO_BASE),$(DESIGN)).pins
+PIN_ORDER = views/$(DESIGN).pins
 
-# A functional ECO is built from the routed database of its base design and
-# a patch of the sources (eco/README.rst). Its RTL is the patched copy that
-# its design file lists.
+# A functional ECO is a patch of the sources of its base design
+# (eco/README.rst), and its RTL is the patched copy that its design file
+# lists. Its layout is either an edit of the base design's routed database
+# (ECO_EDITED) or rebuilt at the base design's outline, pin order and
+# abstract. sru_eco1 is rebuilt, since the edit of its first trial did not
+# route (runs/r33-eco-layout.rst).
 ECO_DESIGNS = sru_eco1
+ECO_EDITED =
 ECO_BASE = sru
 IS_ECO = $(filter $(DESIGN),$(ECO_DESIGNS))
+IS_EDIT = $(filter $(DESIGN),$(ECO_EDITED))
 
 RTL_FILES = $(if $(IS_ECO),$(DESIGN_FILES),rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -31,11 +36,11 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 
 # flow files of the other designs stay out of this design's stamps
 DESIGN_NAMES = sru $(basename $(notdir $(wildcard designs/*.json)))
-LAYOUT_NAMES = $(filter-out $(ECO_DESIGNS),$(DESIGN_NAMES))
+LAYOUT_NAMES = $(filter-out $(ECO_EDITED),$(DESIGN_NAMES))
 FLOW_ALL = $(shell find flow -type f -not -path '*/__pycache__/*' | sort)
 FLOW_OWN_sru = flow/outline.mk flow/floorplan.tcl
 own_flow_files = $(if $(filter sru,$(1)),$(FLOW_OWN_sru),$(filter %_$(1).mk %_$(1).tcl,$(FLOW_ALL)))
-FLOW_FILES = $(filter-out $(foreach name,$(filter-out $(DESIGN),$(DESIGN_NAMES)),$(call own_flow_files,$(name))),$(FLOW_ALL))
+FLOW_FILES = $(filter-out $(foreach name,$(filter-out $(DESIGN) $(if $(IS_ECO),$(ECO_BASE)),$(DESIGN_NAMES)),$(call own_flow_files,$(name))),$(FLOW_ALL))
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
@@ -105,7 +110,11 @@ $(FLOW_MAKE) $(1).odb.def
 cp $(FLOW_RESULTS)/$(1).odb.def $(BUILD)/$(2).def
 endef
 
-ifeq ($(IS_ECO),)
+ifneq ($(IS_ECO),)
+include eco/source.mk
+endif
+
+ifeq ($(IS_EDIT),)
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
@@ -256,7 +265,7 @@ signoff:
 	exit $$status
 
 # one design; the placed netlist is the golden of the layout equivalence fault
-signoff-design: $(SYNTH_NETLIST) $(BUILD)/final.odb $(if $(IS_ECO),,$(BUILD)/place.v)
+signoff-design: $(SYNTH_NETLIST) $(BUILD)/final.odb $(if $(IS_EDIT),,$(BUILD)/place.v)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -274,31 +283,17 @@ include views/handoff.mk
 # without running.
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
-CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract $(if $(DESIGN_SUFFIX),,ci-eco-layout)
-CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal ci-eco-function) ci-xcheck
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
+CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 CI_DESIGNS = $(LAYOUT_NAMES)
 .PHONY: $(CI_STEPS) ci-formal
 
-ci-function:
+ci-function: $(if $(IS_ECO),source)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-formal:
 	$(MAKE) --no-print-directory formal
-
-# The functional ECO of sru runs with sru: its bench on the patched copy
-# from the start, and its layout once sru is routed, from sru's final stage.
-CI_ECO = sru_eco1
-
-ci-eco-function:
-	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) source
-	signoff run signoff/$(CI_ECO).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco-function
-
-ci-eco-layout: $(BUILD)/eco.odb
-	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) final
-	signoff run signoff/$(CI_ECO).toml --only frozen,placement,macros,grid,routing,constrained,sdc,slack \
-	    --out $(CI_OUT)/eco-layout
-	$(MAKE) --no-print-directory DESIGN=$(CI_ECO) eco-check check-eco-floorplan check-scan-shift
 
 ci-early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early

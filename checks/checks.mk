@@ -5,9 +5,9 @@ CHECKS_OUT = $(if $(DESIGN_SUFFIX),$(BUILD)/checks,build/checks)
 endif
 CHECK_RTL_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_FINAL_NETLIST ?= $(BUILD)/final.v
-# A functional ECO has no placed stage of its own, and its RTL is the
-# patched copy.
-CHECK_PLACED_DEF ?= $(if $(IS_ECO),$(BUILD)/final.def,$(BUILD)/place.def)
+# An edited layout has no placed stage of its own, and the RTL of a
+# functional ECO is the patched copy.
+CHECK_PLACED_DEF ?= $(if $(IS_EDIT),$(BUILD)/final.def,$(BUILD)/place.def)
 export CHECK_RTL_DIR = $(if $(IS_ECO),$(abspath $(ECO_SOURCE))/rtl,$(abspath rtl))
 CHECK_PLACED_SDC ?= $(BUILD)/place.sdc
 CHECK_FINAL_DEF ?= $(BUILD)/final.def
@@ -28,7 +28,7 @@ CHECKS = check-xcheck-rtl check-xcheck-synth check-xcheck-final check-vt-mix che
 checks: $(CHECKS)
 
 # four-state simulation from reset
-check-xcheck-rtl:
+check-xcheck-rtl: $(if $(IS_ECO),source)
 	checks/xcheck.sh rtl
 
 check-xcheck-synth:

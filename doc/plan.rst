@@ -880,24 +880,26 @@ waits inside a bank, and a sweep keeps its place until every row is
 visited. The eight added places take load enables on the free-running
 clock rather than clock gates, so that the released clock tree is kept.
 
-The change is made on the released layout. The RTL and scripts of ``sru``
-stay as they are, so that ``make`` rebuilds the released database byte for
-byte. The RTL change and the bench changes that it needs are the patch
-``eco/sru_eco1.patch``, which ``make DESIGN=sru_eco1`` applies to a copy of
-the sources. The patched copy is synthesized, the difference from the
-released netlist is found at the nets that exist in both, and only that
-difference is placed in the free rows nearest its loads, with no released
-cell moved. The ECO then routes the changed nets, repairs, fills and writes
-the GDS. New flops are scan flops on the chain of their clock leaf, and the
-11 ``clk`` chains stay within 4 flops of each other.
+The RTL and scripts of ``sru`` stay as they are, so that ``make`` rebuilds
+the released database byte for byte. The RTL change and the bench changes
+that it needs are the patch ``eco/sru_eco1.patch``, which ``make
+DESIGN=sru_eco1`` applies to a copy of the sources. The change was first
+tried as an edit of the routed database of ``sru``, in which only the
+difference of the new synthesis from the released netlist is placed and
+routed (``eco/README.rst``). The 16 places add 873 registers, against 68
+spare flops, and their slot compares land in lookup stage 2 of every remap
+bank, and the edit did not route (run r33). The layout of ``sru_eco1`` is
+therefore rebuilt from the patched RTL by the flow of ``sru``, at its frozen
+outline, pin order, power grid and abstract, with the floorplan, clock
+structure and scan plan of ``sru``.
 
 ``sru_eco1`` keeps every target of ``sru``, with its own targets on the
 workload (interface specification, section Targets of ``sru_eco1``), and
 setup at SS and hold at FF in both modes no more than 2 ps worse than
 release 1.4's +13.4 ps and +5.1 ps. Its sign-off configuration
 ``signoff/sru_eco1.toml`` uses the limits of ``sru`` unchanged, with a
-[frozen] table that holds ports, pins, pin order, outline, placement and
-the clock tree to the released database, and the resynthesized patched
-netlist as the reference of equivalence. Its hand-off views keep the cell
+[frozen] table that holds ports, pins, pin order and outline to the
+released database, and the synthesized patched netlist as the reference of
+equivalence. Its hand-off views keep the cell
 name ``sru``, the abstract and the pin order. ``sru_rm8`` keeps the
 released RTL.

@@ -1,8 +1,6 @@
 # A functional ECO: the patched sources are synthesized, their difference
 # from the base design's routed netlist is applied to its final database,
 # and the result goes through the final stage like any layout.
-ECO_PATCH ?= eco/$(DESIGN).patch
-ECO_SOURCE = $(BUILD)/src
 ECO_START = build/$(ECO_BASE)
 ECO_WORK = $(BUILD)/eco
 ECO_PREFIX = $(subst $(ECO_BASE)_,,$(DESIGN))
@@ -11,30 +9,6 @@ ECO_START_FILES = $(ECO_START)/final.odb $(ECO_START)/final.sdc $(ECO_START)/fin
 
 # Spare gates within this reach of a new gate's loads take its place, in um.
 ECO_SPARE_UM ?= 25
-
-.PHONY: source eco-check check-eco-floorplan
-
-# the ECO's own checks beside those of every design (checks/checks.mk)
-ECO_CHECKS = eco-check check-eco-floorplan eco-bad-inputs check-eco-frozen
-
-$(ECO_PATCH):
-	@echo "eco: no patch $(ECO_PATCH); give another with ECO_PATCH=FILE"; exit 1
-
-# patched copy of the sources
-source: $(ECO_SOURCE)/patched
-
-$(STAMPS)/source: FORCE
-	$(call stamp,$(ECO_PATCH) $(sort $(shell find rtl tb -type f -not -path '*/__pycache__/*')),)
-
-$(ECO_SOURCE)/patched: $(STAMPS)/source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -a rtl tb $(ECO_SOURCE)/
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) \
-	    || { echo "eco: $(ECO_PATCH) does not apply to rtl/ and tb/"; rm -rf $(ECO_SOURCE); exit 1; }
-	touch $@
-
-$(STAMPS)/synth: $(ECO_SOURCE)/patched
 
 # the base design's final layout, built by its own targets
 $(STAMPS)/start: FORCE
@@ -96,11 +70,6 @@ all: eco-check
 
 eco-check: $(BUILD)/final.odb
 	python3 eco/netlist_diff.py --check $(BUILD)/final.v $(SYNTH_NETLIST) --liberty $(SYNTH_LIBS)
-
-# outline, pins and scan chains of the result, with every register counted
-check-eco-floorplan: $(BUILD)/final.odb
-	SRU_DEF=$(BUILD)/final.def SRU_CONFIG=$(FLOW_SETTINGS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    openroad -no_splash -exit eco/check_floorplan.tcl
 
 # Both ECO checks on bad inputs made from the ECO's own outputs: the final
 # netlist with the driver of one output inverted, and the final DEF with a

@@ -1,6 +1,6 @@
-# The [frozen] table comes from the ECO's own edits (make DESIGN=sru_eco1
-# frozen-update). Its start is the DEF of the rebuilt release database,
-# since sign-off cannot read the place and route tool's database.
+# The [frozen] table holds the layout to the release's outline and pins. Its
+# start is the DEF of the rebuilt release database, since sign-off cannot
+# read the place and route tool's database.
 include = ["signoff/sru.limits.toml", "signoff/sru_common.toml", "signoff/sru_eco1_frozen.toml"]
 design = "designs/sru_eco1.json"
 patience = 3
