@@ -551,7 +551,42 @@ build/sru_eco1/src/.
    always_comb begin
      for (int i = 0; i < SWEEP_PLACES; i++) begin
        sweep_places[i].valid = place_valid[i];
-@@ -234,5 +274,6 @@
+@@ -195,17 +235,32 @@
+ 
+   logic done_busy;
+   logic [PLACE_BITS-1:0] done_select;
++  logic [SWEEP_PLACES-1:0] complete_seen;
++
++  // Each place's completion is registered ahead of the select, which keeps
++  // the AND over the walkers out of the done request's path into the bank
++  // arbiters. A place that its done write frees at an edge is not complete
++  // after that edge.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      complete_seen <= '0;
++    end else begin
++      for (int i = 0; i < SWEEP_PLACES; i++) begin
++        complete_seen[i] <= place_complete[i] && !(free && done_place == PLACE_BITS'(i));
++      end
++    end
++  end
+ 
+   always_comb begin
+     done_select = '0;
+     for (int i = SWEEP_PLACES - 1; i >= 0; i--) begin
+-      if (place_complete[i]) begin
++      if (complete_seen[i]) begin
+         done_select = PLACE_BITS'(i);
+       end
+     end
+   end
+ 
+-  assign done_issue_valid = !done_busy && |place_complete;
++  assign done_issue_valid = !done_busy && |complete_seen;
+   assign done_issue = place_slot[done_select];
+ 
+   always_ff @(posedge clk) begin
+@@ -234,5 +289,6 @@
    place_for_every_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && &place_valid));
    done_only_when_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(free && !done_busy));
    resolve_only_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(evict_result_valid && evicts_in_flight == '0));
