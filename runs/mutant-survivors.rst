@@ -342,3 +342,33 @@ the bars.
 The last five came with the new draw and have neither a better test nor a
 proof. Most sit in the walker's wait and visit counters, whose effect shows
 only as a longer sweep inside the bench's bound.
+
+Tests for the survivors of that draw
+------------------------------------
+
+The walker run gained a last part that holds each walker's half busy while
+eight sweeps take every place at once (testbench, section Sweeps in every
+place). It catches 91 at 16 banks and 93 at 8, whose place is freed after
+about 260 cycles with an entry left behind, and 99 at 16 (and 101 at 8),
+whose forced slot never comes. ``signoff run ... --only
+design,bench,mutants`` then gave 28 of 30 and 18 of 20 in control logic at
+16 banks (survivors 11, 25, 101 and 104) and 27 of 30 and 17 of 20 at 8
+(survivors 11, 19, 21, 92, 102 and 105). Each mutant is kept as a patch in
+``tests/cases`` and was seen to fail the walker run in the simulator of
+``make bench`` at every size where it exists.
+
+Three remain without a test, since none of them changes what the interface
+specification lets a test check:
+
+* 11 sends walker 1's wait count through other values, but the count still
+  reaches 64 after exactly 64 increments, and only the compare with 64
+  reads it. An exhaustive check of the five RTL lines copied by hand (65
+  reachable pairs of states) found no difference, and failed on a wrong
+  copy. A proof on ``sru_sweep`` itself did not finish in 15 to 20 minutes,
+  so this rests on the copy, not on the RTL.
+* 19 only lengthens a sweep at 8 banks: the workload run made 1,009 reads of
+  a wrong row against none, and the saturated sweep of the walker run took
+  665 cycles against 545. The specification bounds a sweep from above only.
+* 92 clears half 0 of reverse-map bank 7 in the second half of init rather
+  than the first, so every row is zero before init ends, as with the
+  init-order mutant answered by ``mutant-proof-103``.
