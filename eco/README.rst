@@ -1,23 +1,25 @@
 Functional ECO
 ==============
 
-A functional ECO changes the logic of the released block without a new
-layout. The frozen RTL and flow of ``sru`` stay as they are, so ``make``
-still rebuilds the released database, and the change is a patch of the
-sources. ``make DESIGN=sru_eco1`` applies ``eco/sru_eco1.patch`` to a copy of
-``rtl/`` and ``tb/`` in ``build/sru_eco1/src/``, synthesizes the copy as
-``sru`` is synthesized, and edits the routed and filled database of ``sru``
-(``build/sru/final.odb``) until its netlist has the function of the new
-synthesis. Only new cells are placed and only the touched nets are routed
-again. The result then goes through the final stage of the flow, which
-writes the database, DEF, netlist and GDS, and sign-off's extractor writes
-the SPEF, all in ``build/sru_eco1/``.
+A functional ECO changes the logic of the released block. The frozen RTL
+and flow of ``sru`` stay as they are, so ``make`` still rebuilds the
+released database, and the change is a patch of the sources:
+``make DESIGN=sru_eco1`` applies ``eco/sru_eco1.patch`` to a copy of ``rtl/``
+and ``tb/`` in ``build/sru_eco1/src/`` (``eco/source.mk``) and synthesizes
+the copy as ``sru`` is synthesized. The design file
+``designs/sru_eco1.json`` lists the patched copy as the RTL and bench.
 
-The design file ``designs/sru_eco1.json`` lists the patched copy as the RTL
-and bench. The flow settings are those of ``sru`` with the results folder of
-``sru_eco1`` (``flow/config_sru_eco1.mk``, which the stamps of ``sru`` leave
-out by its name). The ECO's own scripts lie in ``eco/``, outside the inputs
-of the layout stages of ``sru``.
+The layout of an ECO is made in one of two ways, chosen by the Makefile.
+An edited ECO (``ECO_EDITED``) changes the routed and filled database of
+``sru`` (``build/sru/final.odb``) until its netlist has the function of the
+new synthesis: only new cells are placed and only the touched nets are
+routed again (``eco/eco.mk``, this file's sections below). A rebuilt ECO is
+laid out by the flow of ``sru`` from the patched netlist, at the frozen
+outline, pin order, grid and abstract, with the flow settings of ``sru``
+and its own results folder (``flow/config_sru_eco1.mk``). ``sru_eco1`` is
+rebuilt, because its edit did not route (run r33), and it is built,
+checked and signed off in ``make signoff`` and ``make ci`` like the other
+designs.
 
 Targets
 -------
@@ -27,35 +29,26 @@ Targets
 
    * - Command
      - Does
-   * - ``make DESIGN=sru_eco1``
-     - the whole ECO and its netlist check; ``ECO_PATCH=FILE`` takes another
+   * - ``make DESIGN=sru_eco1 source``
+     - the patched copy of the sources; ``ECO_PATCH=FILE`` takes another
        patch in place of ``eco/sru_eco1.patch``
-   * - ``make DESIGN=sru_eco1 source synth eco final``
-     - the patched copy, its synthesis, the ECO database
-       (``build/sru_eco1/eco.odb``) and the final stage
-   * - ``make DESIGN=sru_eco1 eco-check``
-     - the final netlist against the new synthesis at every endpoint
+   * - ``make DESIGN=sru_eco1 final``
+     - the layout of the ECO: rebuilt, or for an edited ECO the edit,
+       route and close steps on the start database and the final stage
    * - ``make DESIGN=sru_eco1 check-eco-floorplan``
-     - outline, pins, chains and the scan of every register, on the final
-       DEF
-   * - ``make DESIGN=sru_eco1 eco-bad-inputs``
-     - both checks above on a damaged copy of the result, where each must
-       fail
-   * - ``make DESIGN=sru_eco1 check-scan-shift``
-     - a flush of every chain of the final netlist, with the renewed chain
-       list
-   * - ``make DESIGN=sru_eco1 handoff``
-     - the hand-off views of the ECO, named after it
+     - every sequential cell of the final DEF but the synchronizers and
+       unconnected spares is a scan flop on a chain
+   * - ``make DESIGN=NAME eco-check``, ``eco-bad-inputs``,
+       ``check-eco-frozen``, ``frozen-update``
+     - for an edited ECO: the final netlist against the new synthesis at
+       every endpoint, that check and the floorplan check on damaged
+       copies, and the frozen table written from the edits
 
-The start is built first through the targets of ``sru``, so a clean build
-folder works. Every step has a stamp of its inputs, as the layout stages
-have, and saves its database in the results folder: ``5_5_eco_edit``,
-``5_6_eco_route`` and ``5_7_eco``. A changed step reruns from its own saved
-input. ``make signoff`` and ``make ci`` leave the ECO out, since it starts
-from the finished layout of ``sru``. Its sign-off is run by hand with
-``signoff/sru_eco1.toml``. A whole run also needs the ECO's views committed
-in ``views/`` (``make DESIGN=sru_eco1 views-update``) for the ``rebuilt``
-check, and the project's checks of the placed design do not apply to it.
+For an edited ECO the start is built first through the targets of ``sru``,
+so a clean build folder works. Every step has a stamp of its inputs, as the
+layout stages have, and saves its database in the results folder:
+``5_5_eco_edit``, ``5_6_eco_route`` and ``5_7_eco``. A changed step reruns
+from its own saved input.
 
 The difference
 --------------
@@ -76,21 +69,91 @@ toggle. An endpoint (the next state of a register, a clock gate input, a
 macro input or an output port) whose signature differs has changed. The
 scan outputs are left out, since the layout rewires them.
 
-For each changed endpoint the cone of the new netlist is walked back. It
-stops at a net whose signature equals that of a start net, or its
-complement, once the two cones are proved equal by a SAT check (Z3), and
-otherwise copies the gate. The candidate with the smallest cone is tried
-first. A candidate that only looks alike over the patterns is refuted and
-passed by. A match that no proof settles within its time or cone limit is
-printed as unproved. Sign-off's ``equiv`` against ``files.synth``, the new
-synthesis, is what proves the result as a whole.
+Random patterns miss a change that shows only in a rare state of the
+registers. In ``sru_eco1`` the write of every reverse-map bank came to depend
+on ``place_free``, and 896 of the 1,629 changed endpoints looked unchanged
+over the patterns. An endpoint that looks unchanged is therefore proved
+unchanged by a SAT check (Z3) when its cone reaches a net with no net of the
+same or inverse signature in the other netlist, or a register that only one
+netlist has. The endpoints are checked in batches, several checks at a time.
+Each counterexample replaces a pattern, from the lowest bit up, and both
+netlists are simulated again, so the endpoints that it tells apart count as
+changed. An endpoint that no check settles is printed as unproved.
+
+Changed endpoints are fixed at rectification points where possible. A point
+is a start net whose driver is replaced by a net of the new netlist, so that
+the logic below it, sized and buffered in the release, stays and only its
+loads move. For each start net in the fan-in of a changed endpoint, the cone
+below it is simulated with the net inverted on every pattern. That gives,
+per pattern, the values of the net that keep each correct endpoint below it
+correct. Changed endpoints below it are taken in turn while some value is
+left on every pattern, and these are the endpoints that the point fixes. On
+the patterns where only one value remains, a new net or its inverse must
+match it. Such a net is looked up among all nets of the new netlist, and its
+cost is the number of gates in its cone down to start nets of the same
+signature. The point that fixes most endpoints for each gate is taken first,
+its value is put into the start model, and the search is repeated until no
+point fixes anything. Before a point is taken, every endpoint below it, and
+every start net below it that new logic reads, is proved equal to the new
+netlist by SAT. A refuted point is passed by, and its counterexample becomes
+a pattern. Nets of the scan path, nets that new logic reads and the output of
+a buffer that alone loads its input are never points.
+
+The output of a removed register must lose every load but the scan input of
+the next flop. A start net that still reads such an output is never taken
+as a stop, and an endpoint that still reads one counts as changed until a
+point or a copied cone cuts it off. Any other load that is left stops the
+tool.
+
+The endpoints that the points leave, and the inputs of added registers, have
+the cone of the new netlist walked back. It stops at a net whose signature
+equals that of a start net, or its complement, once the two cones are proved
+equal by a SAT check, and otherwise copies the gate. The candidate with the
+smallest cone is tried first. A candidate that only looks alike over the
+patterns is refuted and passed by. A match that no proof settles within its
+time or cone limit is printed as unproved. Sign-off's ``equiv`` against
+``files.synth``, the new synthesis, is what proves the result as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Use
+   * - ``--batch``
+     - 64
+     - endpoints proved unchanged in one SAT check
+   * - ``--examples``
+     - 16
+     - counterexamples drawn from a batch before both netlists are
+       simulated again
+   * - ``--jobs``
+     - 4
+     - SAT checks run at once
+   * - ``--care-patterns``
+     - 64
+     - patterns on which a point must take one value, since a match on
+       fewer is mostly chance
+   * - ``--matches``
+     - 16
+     - new nets of each polarity weighed for a point
+   * - ``--point-limit``, ``--cone-limit``
+     - 60,000, 20,000
+     - nets in the proof of a point and of a stop
+   * - ``--proof-seconds``
+     - 60
+     - time limit of each SAT check
+
+At most 2,048 counterexamples are taken. The results do not depend on
+``--jobs``.
 
 The tool stops with exit 2 on anything that it cannot read or pair: a cell
 that the Liberty files lack, an undriven net that is read, a loop, a changed
 clock of a register, an added or removed clock gate, macro or port, or a
 register whose flop changes its form. With ``--check`` it compares two
-netlists and exits 1 if any endpoint differs, which ``make eco-check`` does
-with the final netlist.
+netlists, with the same SAT checks of endpoints that look unchanged, and
+exits 1 if any endpoint differs or stays unproved, which ``make eco-check``
+does with the final netlist.
 
 The edits are written one a line, fields parted by tabs:
 
@@ -122,7 +185,8 @@ The edits are written one a line, fields parted by tabs:
 
 A start pin that drives a register through hold buffers is not moved
 itself: the input of the first buffer takes the new net, so the buffers
-stay.
+stay. At a rectification point every load of the start net moves, so the
+buffers below it stay as well, and its old driver is listed as dead.
 
 The ECO steps
 -------------
