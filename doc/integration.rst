@@ -450,3 +450,28 @@ The derivative sustains at least 2.5 lookups and 2.4 reverse-map operations
 a cycle on the testbench's workload, against 3.0 and 2.6 for ``sru``, with
 the same 6-cycle lookup latency (interface specification, Throughput at 8
 reverse-map banks).
+
+Functional ECO ``sru_eco1``
+---------------------------
+
+``sru_eco1`` is ``sru`` with 16 sweep places and evictions that wait in the
+port rather than reserve a place (interface specification, Eviction without
+a place reservation). Its outline, pins, pin order, layers, grid, clocks,
+modes and port budgets are those of ``sru``, and its abstract
+(``views/sru_eco1.lef``) is byte for byte ``views/sru.lef``, so a chip that
+took ``sru`` of release 1.4 keeps its floorplan, its top-level routing to
+the block and its grid. The cell in every view is named ``sru``.
+
+The layout inside the outline is new (run r33), so a chip that takes
+``sru_eco1`` in place of ``sru`` replaces these views: the GDS, the routed
+netlist and its SPEF, the four timing models and the four delivered SDCs,
+and the spare cell list, which names the spares of the new placement. The
+pin order file keeps every pin's edge, layer and place, and only its title
+line differs. The scan chains keep their ports and clocks, with 1,673 or
+1,674 flops on each of the 11 ``clk`` chains (1,593 or 1,594 in ``sru``)
+and 51 on the ``reg_clk`` chain, so the chip's scan patterns are generated
+again from ``build/sru_eco1/scan_chains.txt``.
+
+The unit's throughput at 5% synonym probes rises from about 2.1 to about
+2.77 reverse-map operations a cycle on the testbench's workload, with the
+lookup figures and latency of ``sru``.

@@ -358,6 +358,26 @@ A record of each run that decided something follows the table.
      - n/a
      - n/a
      - `r32-eco-rule.rst`_
+   * - r33a
+     - ECO stage on the routed release: one-gate trial (frozen, equiv,
+       slack pass); the chosen patch as an edit, 15,037 cells added
+     - +13.9 (one-gate trial, sign-off)
+     - n/a
+     - +5.1 (one-gate trial, FF)
+     - 16,160 tracks (chosen patch)
+     - 153,843 (chosen patch)
+     - n/a
+     - `r33-eco-layout.rst`_
+   * - r33b
+     - ``sru_eco1`` rebuilt from the patched RTL at the frozen outline, pins
+       and abstract; flow's estimate after the routed ECO
+     - +20.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - n/a
+     - `r33-eco-layout.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -450,3 +470,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r30-derivative-layout.rst: r30-derivative-layout.rst
 .. _r31-release.rst: r31-release.rst
 .. _r32-eco-rule.rst: r32-eco-rule.rst
+.. _r33-eco-layout.rst: r33-eco-layout.rst
