@@ -64,7 +64,7 @@ check-scan-shift:
 	python3 checks/scan_shift.py $(CHECK_FINAL_NETLIST) $(CHECK_CHAINS)
 
 # enable and clock duty of every macro on the power workload
-check-macro-duty:
+check-macro-duty: $(if $(IS_ECO),source)
 	python3 checks/macro_duty.py --design $(DESIGN)
 
 # each check on a bad input made from the block's own outputs

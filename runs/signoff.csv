@@ -16,6 +16,25 @@ sru,setup_slack_ns,0.013393
 sru,synth_cells,85253
 sru,timed_endpoints,75628
 sru,wire_length_um,1.32519e+06
+sru_eco1,bench_lookup_latency_cycles,6
+sru_eco1,bench_lookups_per_cycle,3.267
+sru_eco1,bench_lookups_per_cycle_syn5,3.247
+sru_eco1,bench_reverse_ops_per_cycle,2.766
+sru_eco1,bench_reverse_ops_per_cycle_syn5,2.759
+sru_eco1,cell_area_um2,16546.3
+sru_eco1,core_area_um2,115479
+sru_eco1,die_area_um2,115479
+sru_eco1,die_aspect_ratio,1.15324
+sru_eco1,excepted_endpoints,300
+sru_eco1,exceptions,18
+sru_eco1,hold_slack_ns,0.00518
+sru_eco1,max_delays_ns,10.847
+sru_eco1,period_ns,0.847
+sru_eco1,power_mw,204.473
+sru_eco1,setup_slack_ns,0.027877
+sru_eco1,synth_cells,91513
+sru_eco1,timed_endpoints,79164
+sru_eco1,wire_length_um,1.37729e+06
 sru_rm8,bench_lookup_latency_cycles,6
 sru_rm8,bench_lookups_per_cycle,2.598
 sru_rm8,bench_reverse_ops_per_cycle,2.496
