@@ -370,13 +370,13 @@ A record of each run that decided something follows the table.
      - `r33-eco-layout.rst`_
    * - r33b
      - ``sru_eco1`` rebuilt from the patched RTL at the frozen outline, pins
-       and abstract; flow's estimate after the routed ECO
-     - +20.8
+       and abstract; whole sign-off 30 passed, failed on one fault
+     - +27.9 (sign-off)
      - 0
-     - +4.7
+     - +5.2 (sign-off, FF)
      - 0
      - 0
-     - n/a
+     - 16,546 (sign-off)
      - `r33-eco-layout.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.

@@ -111,3 +111,51 @@ The outline is 364.93 x 316.44 um as before, at 63.5% routed utilization
 and the ``reg_clk`` chain 51. ``make DESIGN=sru_eco1 views-update`` wrote
 an abstract byte for byte ``views/sru.lef`` and a pin order whose pins
 match ``views/sru.pins`` line for line.
+
+Sign-off of the rebuilt layout
+------------------------------
+
+``make DESIGN=sru_eco1 signoff-design SIGNOFF_FLAGS=--record`` (commit
+07cfe4b, about two and a half hours, most of it gate simulation of the
+longer workload run):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      24 of 24 items passed, 6830 s
+   PASS  goals        12 of 12 items passed
+   FAIL  faults       11 of 12 items passed
+         fail macro_gate_open: the command exited with 0 and did not print 'macros clocked in cycles without their chip enable'
+   SIGNOFF FAIL sru_eco1 (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+
+   setup func SS +27.9 ps, shift SS +4,320 ps; hold func and shift FF +5.2 ps
+   bench 2.766 and 3.267 at 1%, 2.759 and 3.247 in the 5% window, latency 6
+   mutants 28 of 30, control 18 of 20; lines and branches 100%
+   power 204.5 mW, IR drop 2.24%; router and DRC violations 0
+   frozen figures: cells_added 27,907, cells_removed 19,844, cells_moved 85,310, nets_rerouted 129,682
+
+The frozen figures count a rebuilt placement, and the table keeps only
+ports, pins, pin order and outline. The planted fault opens every macro
+clock gate in ``rtl/``, but the macro duty check of ``sru_eco1`` reads the
+patched copy under ``build/``, which nothing remade, so the check passed.
+Commit 45d72d3 makes the check remake the copy first, and ``signoff run
+signoff/sru_eco1.toml --only faults`` then gave ``faults 12 of 12 items
+passed``. No whole run at that commit was made.
+
+The project's own checks passed on this layout (X after reset on the RTL
+and both netlists, SLVT 19.5%, outline, insertion delay 370.9 ps at SS and
+261.9 ps at FF, scan shift through 12 chains, pin order, macro duty, the
+delivered SDCs, the abstract's M8 and M9, and every register on a chain),
+except one:
+
+.. code-block:: text
+
+   FAIL timing_model: SS shift 981 ports, 1 values outside 1% or 1 ps, largest difference 2.79 ps at lookup0_rsp_ready setup
+
+It stands in ``signoff/pending`` and was not traced. Against release 1.4,
+setup at SS rose from +13.4 to +27.9 ps, hold at FF stayed at +5.1 to
++5.2 ps, the insertion delay rose from 367.9 to 370.9 ps at SS, power from
+192.0 to 204.5 mW (the workload run now has its 5% window), and the IR drop
+from 1.82% to 2.24%.
