@@ -286,7 +286,7 @@ CI_PLACED_STEPS = ci-early ci-floorplan
 CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
 CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
-CI_DESIGNS = $(LAYOUT_NAMES)
+CI_DESIGNS = sru sru_rm8 $(filter-out sru sru_rm8,$(LAYOUT_NAMES))
 .PHONY: $(CI_STEPS) ci-formal
 
 ci-function: $(if $(IS_ECO),source)
@@ -328,11 +328,16 @@ ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 
 # Both designs run side by side, each with its layouts at the pinned thread
 # count. The unit proofs (ci-formal) hold for the 16-bank design only.
+# The designs run two at a time, since three side by side ran out of memory
+# on a 48 GB machine (run r33).
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
+	running=0; \
 	for name in $(CI_DESIGNS); do \
 	    { $(MAKE) --no-print-directory DESIGN=$$name ci-design > build/ci/$$name.log 2>&1; \
 	      echo $$? > build/ci/$$name.status; } & \
+	    running=$$((running + 1)); \
+	    if [ $$running -eq 2 ]; then wait; running=0; fi; \
 	done; \
 	wait; \
 	status=0; \

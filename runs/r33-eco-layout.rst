@@ -159,3 +159,14 @@ setup at SS rose from +13.4 to +27.9 ps, hold at FF stayed at +5.1 to
 +5.2 ps, the insertion delay rose from 367.9 to 370.9 ps at SS, power from
 192.0 to 204.5 mW (the workload run now has its 5% window), and the IR drop
 from 1.82% to 2.24%.
+
+CI with three designs
+---------------------
+
+CI on a fresh clone of ef27e29 with an empty HOME ran the three designs
+side by side. After about 20 minutes the machine ran out of its 47 GB, the
+kernel killed a layout process and a sign-off process, and the layout
+check of ``sru_eco1`` failed. Every step that had ended by then had
+passed, 8 of ``sru`` and 7 of each other design. The run was stopped.
+``make ci`` now runs ``sru`` and ``sru_rm8`` side by side and then
+``sru_eco1``, which was not run before the session ended.
