@@ -166,7 +166,8 @@ CI with three designs
 CI on a fresh clone of ef27e29 with an empty HOME ran the three designs
 side by side. After about 20 minutes the machine ran out of its 47 GB, the
 kernel killed a layout process and a sign-off process, and the layout
-check of ``sru_eco1`` failed. Every step that had ended by then had
-passed, 8 of ``sru`` and 7 of each other design. The run was stopped.
+check of ``sru_eco1`` failed. Apart from that check, every step that had
+ended had passed: 8 of ``sru``, 7 of ``sru_eco1`` and 7 of ``sru_rm8``.
+The function steps were still running, and the run was stopped.
 ``make ci`` now runs ``sru`` and ``sru_rm8`` side by side and then
 ``sru_eco1``, which was not run before the session ended.
