@@ -62,10 +62,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stamp holds the hashes of a stage's inputs and its settings. It is
 # rewritten only when they change, so make redoes a stage on a change of
 # content and never on a timestamp alone.
+# The new stamp has its own name in each shell, since steps of CI that run
+# side by side may check one stamp at once.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -283,11 +284,11 @@ include views/handoff.mk
 # without running.
 CI_OUT = $(BUILD)/ci
 CI_PLACED_STEPS = ci-early ci-floorplan
-CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract
+CI_ROUTED_STEPS = ci-layout ci-scan ci-equiv ci-pins ci-abstract $(if $(IS_ECO),ci-frozen)
 CI_SOURCE_STEPS = ci-function $(if $(DESIGN_SUFFIX),,ci-formal) ci-xcheck
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_PLACED_STEPS) $(CI_ROUTED_STEPS)
 CI_DESIGNS = sru sru_rm8 $(filter-out sru sru_rm8,$(LAYOUT_NAMES))
-.PHONY: $(CI_STEPS) ci-formal
+.PHONY: $(CI_STEPS) ci-formal ci-frozen
 
 ci-function: $(if $(IS_ECO),source)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
@@ -309,6 +310,11 @@ ci-layout: $(BUILD)/eco.odb
 
 ci-xcheck:
 	$(MAKE) --no-print-directory check-xcheck-rtl
+
+# the ECO's outline, ports and pins against the base design's routed layout,
+# which CI builds first
+ci-frozen: $(BUILD)/eco.odb
+	signoff run $(SIGNOFF_CONFIG) -D stage=eco --only frozen --out $(CI_OUT)/frozen
 
 ci-scan: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory check-scan-shift CHECK_FINAL_NETLIST=$(BUILD)/eco.v
@@ -354,6 +360,7 @@ ci-design:
 	    if $(MAKE) --no-print-directory -o $(BUILD)/place.odb -o $(BUILD)/eco.odb $$1 > $(CI_OUT)/$$1.log 2>&1; \
 	    then echo passed > $(CI_OUT)/$$1.status; else echo failed > $(CI_OUT)/$$1.status; fi; \
 	}; \
+	$(if $(IS_ECO),$(MAKE) --no-print-directory source > $(CI_OUT)/source.log 2>&1 || cat $(CI_OUT)/source.log;) \
 	for name in $(CI_SOURCE_STEPS); do step $$name & done; \
 	if $(MAKE) --no-print-directory place > $(CI_OUT)/place.log 2>&1; then \
 	    for name in $(CI_PLACED_STEPS); do step $$name & done; \

@@ -1,6 +1,7 @@
 # The [frozen] table holds the layout to the release's outline and pins. Its
-# start is the DEF of the rebuilt release database, since sign-off cannot
-# read the place and route tool's database.
+# start is the DEF of sru's rebuilt release database at the same stage (final
+# at sign-off, eco in CI), since sign-off cannot read the place and route
+# tool's database.
 include = ["signoff/sru.limits.toml", "signoff/sru_common.toml", "signoff/sru_eco1_frozen.toml"]
 design = "designs/sru_eco1.json"
 patience = 3
