@@ -855,14 +855,21 @@ build/sru_eco1/src/.
    task automatic wait_fill(int tag, output fill_rsp_t rsp);
      int waited = 0;
      while (!fill_answer.exists(tag) && waited < 20000) begin
-@@ -1959,6 +2005,7 @@
-       "stalls": test_stalls();
-       "idle_half": test_idle_half();
-       "busy_half": test_busy_half();
-+      "waiting": test_waiting();
-       default: fail($sformatf("unknown test %s", test));
-     endcase
-     finish_run(test);
+@@ -2021,7 +2067,13 @@
+     finish_run("busy_half");
+   end
+ 
+-  initial if (!(test_name() inside {"workload", "same_page", "victims", "sweeps", "backpressure", "registers", "resets", "walker", "stalls", "idle_half", "busy_half"})) begin
++  initial if (test_name() == "waiting") begin
++    start_test();
++    test_waiting();
++    finish_run("waiting");
++  end
++
++  initial if (!(test_name() inside {"workload", "same_page", "victims", "sweeps", "backpressure", "registers", "resets", "walker", "stalls", "idle_half", "busy_half", "waiting"})) begin
+     start_test();
+     fail($sformatf("unknown test %s", test_name()));
+     finish_run(test_name());
 --- a/tb/sru_tb_tests.svh
 +++ b/tb/sru_tb_tests.svh
 @@ -1397,3 +1397,229 @@

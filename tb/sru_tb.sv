@@ -1939,29 +1939,92 @@ module sru_tb;
     end
   end
 
-  initial begin
+  // Each test runs in its own initial block, so that the simulator builds one routine a test rather
+  // than one for all of them, which took most of the testbench's compile time.
+  function automatic string test_name();
     string test;
-    int seed;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    return test;
+  endfunction
+
+  task automatic start_test();
+    int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     enable_history.push_back('{from: 0, value: 1});
     reset_start();
-    case (test)
-      "workload": test_workload();
-      "same_page": test_same_page();
-      "victims": test_victims();
-      "sweeps": test_sweeps();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "resets": test_resets();
-      "walker": test_walker();
-      "stalls": test_stalls();
-      "idle_half": test_idle_half();
-      "busy_half": test_busy_half();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
-    finish_run(test);
+  endtask
+
+  initial if (test_name() == "workload") begin
+    start_test();
+    test_workload();
+    finish_run("workload");
+  end
+
+  initial if (test_name() == "same_page") begin
+    start_test();
+    test_same_page();
+    finish_run("same_page");
+  end
+
+  initial if (test_name() == "victims") begin
+    start_test();
+    test_victims();
+    finish_run("victims");
+  end
+
+  initial if (test_name() == "sweeps") begin
+    start_test();
+    test_sweeps();
+    finish_run("sweeps");
+  end
+
+  initial if (test_name() == "backpressure") begin
+    start_test();
+    test_backpressure();
+    finish_run("backpressure");
+  end
+
+  initial if (test_name() == "registers") begin
+    start_test();
+    test_registers();
+    finish_run("registers");
+  end
+
+  initial if (test_name() == "resets") begin
+    start_test();
+    test_resets();
+    finish_run("resets");
+  end
+
+  initial if (test_name() == "walker") begin
+    start_test();
+    test_walker();
+    finish_run("walker");
+  end
+
+  initial if (test_name() == "stalls") begin
+    start_test();
+    test_stalls();
+    finish_run("stalls");
+  end
+
+  initial if (test_name() == "idle_half") begin
+    start_test();
+    test_idle_half();
+    finish_run("idle_half");
+  end
+
+  initial if (test_name() == "busy_half") begin
+    start_test();
+    test_busy_half();
+    finish_run("busy_half");
+  end
+
+  initial if (!(test_name() inside {"workload", "same_page", "victims", "sweeps", "backpressure", "registers", "resets", "walker", "stalls", "idle_half", "busy_half"})) begin
+    start_test();
+    fail($sformatf("unknown test %s", test_name()));
+    finish_run(test_name());
   end
 
 endmodule
