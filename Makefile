@@ -335,15 +335,16 @@ ci-equiv: $(BUILD)/eco.odb $(BUILD)/place.v
 # Both designs run side by side, each with its layouts at the pinned thread
 # count. The unit proofs (ci-formal) hold for the 16-bank design only.
 # The designs run two at a time, since three side by side ran out of memory
-# on a 48 GB machine (run r33).
+# on a 48 GB machine (run r33), and the next starts as soon as one ends.
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
-	running=0; \
 	for name in $(CI_DESIGNS); do \
+	    while [ $$(ls build/ci | grep -c '\.started$$') -ge $$(($$(ls build/ci | grep -c '\.status$$') + 2)) ]; do \
+	        sleep 10; \
+	    done; \
+	    touch build/ci/$$name.started; \
 	    { $(MAKE) --no-print-directory DESIGN=$$name ci-design > build/ci/$$name.log 2>&1; \
 	      echo $$? > build/ci/$$name.status; } & \
-	    running=$$((running + 1)); \
-	    if [ $$running -eq 2 ]; then wait; running=0; fi; \
 	done; \
 	wait; \
 	status=0; \
