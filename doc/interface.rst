@@ -469,6 +469,17 @@ more than about 1.3% of probes are answered synonym. Every run met 2.6 at a
 at 5 or 10. The sign-off run of the testbench, built with Verilator, draws
 other random traffic and gave 3.276 and 2.671 for seed 1 at 1%.
 
+The table's window starts about 800 cycles into the traffic, before the
+pages that synonym probes mark have built up. The workload run's second
+window measures 5% again 20,000 cycles after the switch, where the share
+answered synonym has climbed from under 3% to about 5.5%. There ``sru``
+gives 2.123 reverse-map operations a cycle on seed 1 with the simulator of
+``make bench`` (run r32) and 2.147 in sign-off's build of the testbench,
+and ``sru_rm8`` gives 2.044 in that build (CI run r34). A scratch copy of
+the testbench with its second window at 10% gave 2.058 to 2.075 for
+``sru`` (run r33). The table was not repeated in the steady state at the
+other rates. ``sru_eco1`` answers this shortfall (Targets of ``sru_eco1``).
+
 Throughput at 8 reverse-map banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
