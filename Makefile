@@ -227,7 +227,7 @@ BENCH_FILES = $(BENCH_DEFINES) \
 BENCH_INCLUDES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["inc"] + d["bench"]["inc"]))')
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
-bench:
+bench: $(if $(IS_ECO),source)
 	@mkdir -p $(BUILD)/bench
 	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
 	@$(if $(BENCH_DEFINES),printf '`define %s %s\n' $(subst =, ,$(DESIGN_DEFINES)) > $(BENCH_DEFINES))
