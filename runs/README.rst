@@ -378,6 +378,17 @@ A record of each run that decided something follows the table.
      - 0
      - 16,546 (sign-off)
      - `r33-eco-layout.rst`_
+   * - r34
+     - CI at 7af25c0, three designs, 29 steps passed in 91 minutes; the
+       testbench built one routine a test; the shift-mode model's 2.79 ps
+       traced to the model writer; no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r34-ci.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -471,3 +482,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r31-release.rst: r31-release.rst
 .. _r32-eco-rule.rst: r32-eco-rule.rst
 .. _r33-eco-layout.rst: r33-eco-layout.rst
+.. _r34-ci.rst: r34-ci.rst
