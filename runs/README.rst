@@ -389,6 +389,17 @@ A record of each run that decided something follows the table.
      - n/a
      - n/a
      - `r34-ci.rst`_
+   * - r35
+     - release 1.5, three designs at aaa5443; layouts byte for byte those
+       of r31 and r33b; whole sign-off with --release, SIGNOFF PASS at
+       each, one own check of ``sru_eco1`` pending
+     - +27.9 (``sru_eco1``, sign-off)
+     - 0
+     - +5.2 (``sru_eco1``, sign-off, FF)
+     - 0
+     - 0
+     - 16,546 (``sru_eco1``, sign-off)
+     - `r35-release.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -483,3 +494,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r32-eco-rule.rst: r32-eco-rule.rst
 .. _r33-eco-layout.rst: r33-eco-layout.rst
 .. _r34-ci.rst: r34-ci.rst
+.. _r35-release.rst: r35-release.rst
