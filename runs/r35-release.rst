@@ -203,5 +203,18 @@ CI was not run on aaa5443 before the release run. It ran on 7af25c0
 (run r34), and the commits between change the testbench's structure, with
 every run's output the same, the bench's dependency on the ECO's sources,
 the order in which CI starts its designs, and the records. CI on a fresh
-clone of aaa5443 with an empty ``HOME`` started at 18:14, after the
-release run.
+clone of aaa5443 with an empty ``HOME`` ran after the release run, from
+18:14 to 19:06, and passed every step:
+
+.. code-block:: text
+
+   ci: sru ci: 10 passed, 0 failed
+   ci: sru_rm8 ci: 9 passed, 0 failed
+   ci: sru_eco1 ci: 10 passed, 0 failed
+   real    52m25.387s
+
+The bench of each design now takes under three minutes in CI, against 22
+to 52 in run r34. ``sru_rm8`` ended at 18:36 and ``sru_eco1`` started then,
+beside the end of ``sru`` at 18:44. The layout checks of ``sru_eco1`` (27
+minutes) after those of the first pair are what keep CI over the 45
+minutes aimed at. Memory peaked at 32.9 GB.
