@@ -742,6 +742,7 @@ module sru_tb;
   int evict_pct = 0;
   int fill_second_pct = 3;
   int probe_second_pct = 10;
+  bit probe_second_held = 1'b0;
   int lookup_pool_pct = 70;
   int evict_max_lines = 64;
   bit l2_follows_victims = 1'b1;
@@ -852,7 +853,11 @@ module sru_tb;
   function automatic l2_req_t make_probe();
     int p;
     p = pool_pick();
-    return l2_request(page_ppn[p], ($urandom_range(99) < probe_second_pct) ? page_second[p] : page_owner[p]);
+    if ($urandom_range(99) >= probe_second_pct) return l2_request(page_ppn[p], page_owner[p]);
+
+    // a core that shares a resident page misses under its own name
+    for (int attempt = 0; attempt < 64 && probe_second_held && page_lines[p] == 0; attempt++) p = pool_pick();
+    return l2_request(page_ppn[p], page_second[p]);
   endfunction
 
   function automatic evict_req_t make_evict();
@@ -1814,6 +1819,11 @@ module sru_tb;
   int held_samples = 0;
   bit report_reading = 1'b0;
 
+  // +report_steady moves the counts to the window of the workload's second rate
+  bit report_steady = 1'b0;
+  int steady_pct = 5;
+  longint steady_start = 0;
+
   task automatic read_counter(input int k, output longint value, output longint at);
     logic [31:0] word;
     reg_read(counter_address(k), word);
@@ -1858,12 +1868,21 @@ module sru_tb;
     longint not_ready [REPORT_PORTS];
     longint stalls;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (test == "workload") begin
+    report_steady = $test$plusargs("report_steady");
+    if (test == "workload" && report_steady) begin
+      wait (steady_start > 0);
+      fork
+        read_report_counters(steady_start, steady_start + REPORT_WINDOW);
+      join_none
+      repeat (SYN5_WARMUP) @(posedge clk);
+    end else if (test == "workload") begin
       wait (fill_pct == 100 && probe_pct == 100 && evict_pct == 100 && lookup_pct[0] == 100);
       fork
         read_report_counters(cycle + REPORT_WARMUP, cycle + REPORT_WARMUP + REPORT_WINDOW);
       join_none
       repeat (REPORT_WARMUP) @(posedge clk);
+    end
+    if (test == "workload") begin
       lookups = accepted_lookups;
       fills = accepted_fills;
       probes = accepted_probes;

@@ -63,7 +63,8 @@
 
     // every port offered a request in every cycle
     fill_second_pct = 3;
-    if (!$value$plusargs("synonym_pct=%d", probe_second_pct)) probe_second_pct = 1;
+    if (!$value$plusargs("synonym_pct=%d", probe_second_pct)) probe_second_pct = 0;
+    probe_second_held = 1'b1;
     evict_max_lines = 8;
     traffic(100, 100, 100, 100);
     wait_cycles(800);
@@ -83,15 +84,19 @@
     // the same traffic with 5% of probes under the second name
     // The share of probes answered synonym climbs for many thousand cycles after the switch, because
     // a marked page keeps has_remap until all its lines are evicted, so the window waits for that.
-    probe_second_pct = 5;
+    if (!$value$plusargs("steady_synonym_pct=%d", steady_pct)) steady_pct = 5;
+    probe_second_pct = steady_pct;
     traffic(100, 100, 100, 100);
     second_start = cycle + SYN5_WARMUP;
+    steady_start = second_start;
     fork
       begin
-        wait (cycle >= second_start - READ_LEAD);
-        read_counter(EV_INSTALLS_DROPPED, dropped[0], read_at);
-        wait (cycle >= second_start + window - READ_LEAD);
-        read_counter(EV_INSTALLS_DROPPED, dropped[1], read_at);
+        if (!report_steady) begin
+          wait (cycle >= second_start - READ_LEAD);
+          read_counter(EV_INSTALLS_DROPPED, dropped[0], read_at);
+          wait (cycle >= second_start + window - READ_LEAD);
+          read_counter(EV_INSTALLS_DROPPED, dropped[1], read_at);
+        end
       end
       begin
         wait_cycles(SYN5_WARMUP);
@@ -106,10 +111,10 @@
         second_synonyms = synonyms_total - first_synonyms;
       end
     join
-    $display("FIGURE lookups_per_cycle_syn5 %.3f", real'(second_lookups) / window);
-    $display("FIGURE reverse_ops_per_cycle_syn5 %.3f", real'(second_l2) / window);
-    $display("at 5%% synonym probes: %0d installs dropped", dropped[1] - dropped[0]);
-    $display("at 5%% synonym probes: %0d of %0d probes answered synonym", second_synonyms, second_answers);
+    $display("FIGURE lookups_per_cycle_syn%0d %.3f", steady_pct, real'(second_lookups) / window);
+    $display("FIGURE reverse_ops_per_cycle_syn%0d %.3f", steady_pct, real'(second_l2) / window);
+    if (!report_steady) $display("at %0d%% synonym probes: %0d installs dropped", steady_pct, dropped[1] - dropped[0]);
+    $display("at %0d%% synonym probes: %0d of %0d probes answered synonym", steady_pct, second_synonyms, second_answers);
     drain(100);
   endtask
 

@@ -1,28 +1,33 @@
 #!/usr/bin/env bash
-# usage: tests/cases/throughput_sweep.sh [OUT]   (RATES and SEEDS override the sweep)
+# usage: tests/cases/throughput_sweep.sh [OUT]   (DESIGN, RATES and SEEDS override the sweep, WINDOW=steady
+# measures the workload's second window, 20,000 cycles after its rate is set)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=${1:-build/throughput/sweep}
+design=${DESIGN:-sru}
+out=${1:-build/$design/throughput}
 rates=${RATES:-0 1 2 5 10}
 seeds=${SEEDS:-1 2 3}
+window=${WINDOW:-early}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 rm -rf "$out"
 mkdir -p "$out"
 
 # workload runs through the simulator rule of the make include
-run_rule='throughput-run: ; $(call simulate,$(BENCH_FILES),$(BENCH_INCLUDES),$(BENCH_TOP),$(RUN_ARGS)) > $(RUN_LOG) 2>&1'
+run_rule='throughput-run: $(if $(IS_ECO),source) ; @mkdir -p $(BUILD)/bench; $(if $(BENCH_DEFINES),printf "\140define %s %s\n" $(subst =, ,$(DESIGN_DEFINES)) > $(BENCH_DEFINES);) $(call simulate,$(BENCH_FILES),$(BENCH_INCLUDES),$(BENCH_TOP),$(RUN_ARGS)) > $(RUN_LOG) 2>&1'
 for rate in $rates; do
   for seed in $seeds; do
     log=$out/rate${rate}_seed${seed}.log
-    make --no-print-directory -s --eval="$run_rule" throughput-run \
-        RUN_ARGS="+test=workload +seed=$seed +synonym_pct=$rate +period_ns=$period" RUN_LOG="$log"
+    rate_args="+synonym_pct=$rate"
+    if [ "$window" = steady ]; then rate_args="+steady_synonym_pct=$rate +report_steady"; fi
+    make --no-print-directory -s --eval="$run_rule" throughput-run DESIGN=$design \
+        RUN_ARGS="+test=workload +seed=$seed $rate_args +period_ns=$period" RUN_LOG="$log"
     echo "$rate $seed $? $log" >> "$out/runs.txt"
   done
 done
 
-python3 - "$out/runs.txt" <<'PYTHON'
+python3 - "$out/runs.txt" "$window" <<'PYTHON'
 import re
 import statistics
 import sys
@@ -53,11 +58,18 @@ for line in open(sys.argv[1]):
                 run[match.group(2)] = float(match.group(3))
             except ValueError:
                 failures.append(f"{name}: unparsed line '{l}'")
+    if sys.argv[2] == "steady":
+        for figure in figures:
+            if f"{figure}_syn{rate}" in run:
+                run[figure] = run.pop(f"{figure}_syn{rate}")
+            else:
+                run.pop(figure, None)
     missing = [k for k in counts + figures if k not in run]
     if missing:
         failures.append(f"{name}: missing {', '.join(missing)}")
         continue
-    negative = [k for k in counts if run[k] < 0]
+    # credit_waits is a difference of two counts taken a few cycles apart, and can be a little below 0
+    negative = [k for k in ["installs_dropped", "sweeps_started", "sweep_places_held"] if run[k] < 0]
     if negative:
         failures.append(f"{name}: no counter reads for {', '.join(negative)}")
         continue
