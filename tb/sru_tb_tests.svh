@@ -923,11 +923,12 @@
                    "install that met the walker");
   endtask
 
-  // For each walker in turn, eight sweeps at once, one in every place, while the lookup ports hold
-  // that walker's half and leave every other half idle. The half is held for twice the shortest
-  // sweep after the first eviction, and its walker then finishes at idle speed. Each page names
-  // two rows of the busy half, half a macro apart, so that one of them lies far beyond the rows
-  // that the forced slots reach while the half is held, wherever the walker's pointer stands.
+  // For each walker in turn, a sweep in every place at once, while the lookup ports hold that
+  // walker's half and leave every other half idle. The half is held for twice the shortest sweep
+  // after the first eviction, and its walker then finishes at idle speed. Each page names two rows
+  // of the busy half, half a macro apart, so that one of them lies far beyond the rows that the
+  // forced slots reach while the half is held, wherever the walker's pointer stands. Pages are 8
+  // rows apart, and from the 17th on 4 rows further, so that up to 32 places name distinct rows.
   task automatic sweep_every_place();
     int bank;
     int half;
@@ -960,7 +961,7 @@
         pages.push_back(add_page(ppn, random_key(), random_key()));
         fill_times(ppn, page_owner[pages[i]], 1);
         for (int k = 0; k < 2; k++) begin
-          row = half * HALF_ROWS + (offset + 8 * i + k * HALF_ROWS / 2) % HALF_ROWS;
+          row = half * HALF_ROWS + (offset + 8 * (i % 16) + 4 * (i / 16) + k * HALF_ROWS / 2) % HALF_ROWS;
           keys.push_back(key_at_index(row * REMAP_BANKS + bank));
           leads.push_back(page_owner[pages[i]]);
           void'(push_probe(ppn, keys[$]));
@@ -970,7 +971,7 @@
       lookups_expect(keys, 1'b1, leads, $sformatf("%s: alias before the sweeps", what));
       reg_read(counter_address(EV_SWEEPS_DONE), done_before);
 
-      // hold the half, and evict the eight pages after 200 cycles
+      // hold the half, and evict the pages after 200 cycles
       tags.delete();
       lookup_gaps.delete();
       saturate = 1'b1;
