@@ -21,8 +21,12 @@ against the budgets. Rows R26 to R30 come from a review of the functional
 ECO that removes the eviction port's place reservation (``sru_eco1``),
 read against the requirements' rules for an ECO, the interface
 specification, the models, the RTL of the sweep and walker and sign-off's
-frozen and equivalence checks. Every fix is part of the specification (the block
-specification and the interface specification).
+frozen and equivalence checks. Rows R31 to R37 come from a review of the
+change that raises the sweep places of ``sru_eco1`` from 16 to 32, once the
+bench aimed its synonym probes at pages that the L2 holds, read against the
+requirements, the block specification, the interface specification, the
+ECO's RTL and its released layout. Every fix is part of the specification
+(the block specification and the interface specification).
 
 Bench runs are the testbench tests of the same name, and the two Murphi
 models run under ``make model``. Runs r5 to r17 are the layout and sign-off
@@ -346,6 +350,69 @@ the runs and in the sign-off report, not here.
        order and abstract.
      - cells_added and cells_removed, and the SS slack of the touched stage
        after the first ECO round against the release
+   * - R31
+     - The walker test puts each page's two entries 8 rows apart and half a
+       macro further, so from the 17th place on a page's first row is
+       another page's second, the later install replaces the earlier, and
+       the test fails on its own setup (256 errors at 32 places).
+     - high
+     - Pages from the 17th on sit 4 rows further, which keeps up to 32
+       places on distinct rows and every row of the first 16 as before.
+     - bench ``walker`` at every size, with the same output at 8 places
+   * - R32
+     - The released layout has +42.8 ps on the remap read stage, +53.4 ps on
+       the install check and +50.4 ps on the sweep-done select into the
+       bank arbiters, against a floor of +11.4 ps. At 32 places each compare
+       gains a level and each slot bit twice the load, and the synthesis
+       estimate falls from +3 ps to -38 ps.
+     - high
+     - The layout is rebuilt and judged against the floor. The sweep-done
+       writer picks its next place a cycle ahead, which takes the select
+       over every place out of the request path into the bank arbiters.
+     - sign-off slack at SS and FF, and the ECO's slack goals
+   * - R33
+     - Every place's valid bit and slot are carried to the 8 remap banks and
+       the install check. At x = 80 um the released layout already has 508
+       of 778 south-spine crossings on that bus, and doubling it leaves M4
+       at 684 of 680 tracks.
+     - high
+     - Judged at the first layout. At 32 places global routing ended at 16
+       tracks of overflow and the router at no violation, so the broadcast
+       was kept.
+     - global route overflow and router violations of the ``sru_eco1``
+       layout
+   * - R34
+     - The frozen outline leaves 1,769 um2 at the 65% utilization bound.
+       Trial synthesis at 32 places adds about 1,400 um2 over 16, and the
+       layout grows it by about a third.
+     - medium
+     - 32 places routed at 65.0%, on the bound of ``checks/outline.py``, so
+       the places were cut to 28, which still meet the target on every
+       seed.
+     - ``checks/outline.py`` on the placed and routed DEF
+   * - R35
+     - The added places take load enables on the free-running clock, which
+       at 32 places leaves about 2,000 flops without a clock gate. The
+       reason given, keeping the released clock tree, lapsed when the layout
+       was rebuilt.
+     - low
+     - Every place sits behind its own clock gate, as the first 8 did.
+     - synthesis register and clock gate counts, sign-off power
+   * - R36
+     - The trial figures quoted for 32 places differ from the reviewer's
+       runs of the same seeds, because the traffic also depends on the
+       simulator's seed.
+     - low
+     - Figures are quoted from ``tests/cases/throughput_sweep.sh``, whose
+       simulator seed is fixed, with the lowest seed given.
+     - the sweep's logs
+   * - R37
+     - The interface specification, the block specification and the README
+       name 16 places, 8 added places on enables and 873 added registers,
+       and give the figure at 10% of the 16-place design.
+     - low
+     - Renewed for the chosen place count.
+     - document read
    * - S1
      - A remap entry outlives a change of its own page's translation, so a
        lookup redirects to a leader that no longer maps to the same page.

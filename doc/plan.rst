@@ -863,22 +863,31 @@ interface specification, section Throughput.
 Functional ECO ``sru_eco1``
 ---------------------------
 
-Released ``sru`` meets 2.6 reverse-map operations a cycle only while about
-1.3% of probes or fewer are answered synonym (interface specification,
-section Throughput and synonym rate). Each synonym page later costs a sweep,
-a sweep holds one of the 8 places for about 470 cycles, and the eviction
-port reserves a place for each eviction for about four cycles, so with P
-places held it issues at most (8 - P) / 4 evictions a cycle. Once the
-pages that synonym probes mark have built up, after some 20,000 cycles at
-5%, the 8 places themselves cannot serve the sweeps, and the figure falls
-to about 2.16 ("Models", section Choice). ``sru_eco1`` doubles the places
-to 16 and removes the reservation. The eviction port issues freely, and the bank
-answers an eviction that needs a sweep while no place is free as not done,
-so that the eviction is issued again once a place is freed (interface
-specification, section Eviction without a place reservation). Nothing
-waits inside a bank, and a sweep keeps its place until every row is
-visited. The eight added places take load enables on the free-running
-clock rather than clock gates, so that the released clock tree is kept.
+Released ``sru`` meets 2.6 reverse-map operations a cycle on uniformly
+random pages, and falls below it once more than about 1.5% of probes are
+answered synonym (interface specification, section Throughput and synonym
+rate). Each synonym page later costs a sweep, a sweep holds one of the 8
+places for about 460 cycles, and the eviction port reserves a place for each
+eviction for about four cycles, so with P places held it issues at most
+(8 - P) / 4 evictions a cycle. Once the pages that synonym probes mark have
+built up, the 8 places cannot serve the sweeps, and at 5% of probes under a
+second page the figure falls to about 2.13. ``sru_eco1`` removes the
+reservation and raises the places to 28. The eviction port issues freely,
+and the bank answers an eviction that needs a sweep while no place is free
+as not done, so that the eviction is issued again once a place is freed
+(interface specification, section Eviction without a place reservation).
+Nothing waits inside a bank, and a sweep keeps its place until every row is
+visited.
+
+The place count follows from the sweep load. At 5% the workload starts
+about 185 sweeps in 4,000 cycles, each held for about 490 cycles, so about
+23 places are held on average. 16 places hold 15.4 and give 2.30, 24 give
+2.53 to 2.61 in trial runs, and 28 give 2.68 to 2.72 on seeds 1 to 6. 32
+places gave 2.73 to 2.76 but routed at 65.0% utilization, on the bound of
+the frozen outline. Every place sits behind its own clock gate, and the
+sweep-done writer picks the next complete place a cycle ahead of its
+request, which keeps the select over 28 places out of the bank arbiters'
+request path.
 
 The RTL and scripts of ``sru`` stay as they are, so that ``make`` rebuilds
 the released database byte for byte. The RTL change and the bench changes
@@ -886,9 +895,10 @@ that it needs are the patch ``eco/sru_eco1.patch``, which ``make
 DESIGN=sru_eco1`` applies to a copy of the sources. The change was first
 tried as an edit of the routed database of ``sru``, in which only the
 difference of the new synthesis from the released netlist is placed and
-routed (``eco/README.rst``). The 16 places add 873 registers, against 68
-spare flops, and their slot compares land in lookup stage 2 of every remap
-bank, and the edit did not route (run r33). The layout of ``sru_eco1`` is
+routed (``eco/README.rst``). The first version of the change, with 16
+places, added 873 registers, against 68 spare flops, and its slot compares
+land in lookup stage 2 of every remap bank, and the edit did not route (run
+r33). The layout of ``sru_eco1`` is
 therefore rebuilt from the patched RTL by the flow of ``sru``, at its frozen
 outline, pin order, power grid and abstract, with the floorplan, clock
 structure and scan plan of ``sru``.

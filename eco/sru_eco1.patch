@@ -1,4 +1,4 @@
-RTL and bench change of the functional ECO sru_eco1: 16 sweep places in place of 8, and an
+RTL and bench change of the functional ECO sru_eco1: 28 sweep places in place of 8, and an
 eviction port that issues without a place reservation, with an eviction that needs a sweep while no
 place is free answered not done at its bank and issued again once a place is free (interface
 specification, Eviction without a place reservation). Applied by make to a copy of rtl/ and tb/ in
@@ -293,7 +293,7 @@ build/sru_eco1/src/.
  
    parameter int LOOKUP_PORTS = 4;
 -  parameter int SWEEP_PLACES = 8;
-+  parameter int SWEEP_PLACES = 16;
++  parameter int SWEEP_PLACES = 28;
    parameter int WALK_FORCE_CYCLES = 64;
  
    // one walker for each macro of a remap bank
@@ -439,15 +439,7 @@ build/sru_eco1/src/.
  
    output sweep_place_t [SWEEP_PLACES-1:0] sweep_places,
  
-@@ -28,6 +31,7 @@
- );
- 
-   localparam int PLACE_BITS = $clog2(SWEEP_PLACES);
-+  localparam int GATED_PLACES = 8;
-   localparam int PLACE_COUNT_W = $clog2(SWEEP_PLACES + 1);
-   localparam int VISIT_W = WALK_ROW_BITS + 1;
-   localparam int WAIT_W = $clog2(WALK_FORCE_CYCLES + 1);
-@@ -40,7 +44,7 @@
+@@ -40,7 +43,7 @@
    logic free;
    logic [PLACE_BITS-1:0] done_place;
  
@@ -456,7 +448,7 @@ build/sru_eco1/src/.
  
    always_comb begin
      allocate_place = '0;
-@@ -67,9 +71,9 @@
+@@ -67,9 +70,9 @@
      end
    end
  
@@ -469,7 +461,7 @@ build/sru_eco1/src/.
  
    logic [PLACE_COUNT_W-1:0] free_places;
    logic [PLACE_COUNT_W-1:0] evicts_in_flight;
-@@ -79,21 +83,15 @@
+@@ -79,21 +82,15 @@
    assign free_places_next = free_places - PLACE_COUNT_W'(allocate) + PLACE_COUNT_W'(free);
    assign evicts_resolved_next = evicts_in_flight - PLACE_COUNT_W'(evict_result_valid);
  
@@ -493,65 +485,7 @@ build/sru_eco1/src/.
      end
    end
  
-@@ -104,7 +102,7 @@
-   ppn_t [SWEEP_PLACES-1:0] place_ppn;
-   rm_slot_t [SWEEP_PLACES-1:0] place_slot;
- 
--  for (genvar i = 0; i < SWEEP_PLACES; i++) begin : gen_place
-+  for (genvar i = 0; i < GATED_PLACES; i++) begin : gen_place
-     logic load;
-     logic place_clk;
-     ppn_t ppn;
-@@ -150,6 +148,48 @@
-     assign place_complete[i] = place_valid[i] && &walker_complete[i];
-   end
- 
-+  // The places added by the ECO take load enables on the free-running
-+  // clock, so that the released clock tree gains no clock gate.
-+  for (genvar i = GATED_PLACES; i < SWEEP_PLACES; i++) begin : gen_added_place
-+    logic load;
-+    logic place_clk;
-+    ppn_t ppn;
-+    rm_slot_t slot;
-+    logic [WALKERS-1:0][VISIT_W-1:0] visits;
-+
-+    assign load = allocate && allocate_place == PLACE_BITS'(i);
-+
-+    assign place_clk = clk;
-+
-+    always_ff @(posedge place_clk) begin
-+      if (load) begin
-+        ppn <= evict_result_ppn;
-+        slot <= evict_result_slot;
-+      end
-+    end
-+
-+    // a visit counts only for a place that was valid when the row was compared
-+    always_ff @(posedge place_clk) begin
-+      if (rst || load) begin
-+        visits <= '0;
-+      end else begin
-+        for (int w = 0; w < WALKERS; w++) begin
-+          if (place_valid[i] && walk_done[w] && !walker_complete[i][w]) begin
-+            visits[w] <= visits[w] + 1'b1;
-+          end
-+        end
-+      end
-+    end
-+
-+    for (genvar w = 0; w < WALKERS; w++) begin : gen_complete
-+      assign walker_complete[i][w] = visits[w][VISIT_W-1];
-+    end
-+
-+    assign place_ppn[i] = ppn;
-+    assign place_slot[i] = slot;
-+    assign place_complete[i] = place_valid[i] && &walker_complete[i];
-+  end
-+
-   always_comb begin
-     for (int i = 0; i < SWEEP_PLACES; i++) begin
-       sweep_places[i].valid = place_valid[i];
-@@ -195,17 +235,32 @@
+@@ -195,18 +192,60 @@
  
    logic done_busy;
    logic [PLACE_BITS-1:0] done_select;
@@ -570,25 +504,65 @@ build/sru_eco1/src/.
 +      end
 +    end
 +  end
++
++  // The next place to free is picked a cycle ahead, which keeps the select
++  // over every place out of the done request's path into the bank arbiters.
++  // The pick skips the place whose done write is in flight, so a pick taken
++  // at the edge that frees that place is never the freed place.
++  logic [SWEEP_PLACES-1:0] done_candidates;
++  logic done_pick_valid;
++  logic [PLACE_BITS-1:0] done_pick;
++  rm_slot_t done_pick_slot;
++
++  always_comb begin
++    for (int i = 0; i < SWEEP_PLACES; i++) begin
++      done_candidates[i] = complete_seen[i] && !(done_busy && done_place == PLACE_BITS'(i));
++    end
++  end
  
    always_comb begin
      done_select = '0;
      for (int i = SWEEP_PLACES - 1; i >= 0; i--) begin
 -      if (place_complete[i]) begin
-+      if (complete_seen[i]) begin
++      if (done_candidates[i]) begin
          done_select = PLACE_BITS'(i);
        end
      end
    end
  
 -  assign done_issue_valid = !done_busy && |place_complete;
-+  assign done_issue_valid = !done_busy && |complete_seen;
-   assign done_issue = place_slot[done_select];
+-  assign done_issue = place_slot[done_select];
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      done_pick_valid <= 1'b0;
++      done_pick <= '0;
++      done_pick_slot <= '0;
++    end else begin
++      done_pick_valid <= |done_candidates;
++      done_pick <= done_select;
++      done_pick_slot <= place_slot[done_select];
++    end
++  end
++
++  assign done_issue_valid = !done_busy && done_pick_valid;
++  assign done_issue = done_pick_slot;
  
    always_ff @(posedge clk) begin
-@@ -234,5 +289,6 @@
+     if (rst) begin
+@@ -215,7 +254,7 @@
+     end else begin
+       if (done_issue_valid && done_issue_ready) begin
+         done_busy <= 1'b1;
+-        done_place <= done_select;
++        done_place <= done_pick;
+       end else if (free) begin
+         done_busy <= 1'b0;
+       end
+@@ -233,6 +272,8 @@
+   // rst reads unknown until rst_n first falls, so the checks wait for a known low
    place_for_every_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && &place_valid));
    done_only_when_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(free && !done_busy));
++  done_of_complete_place: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(done_issue_valid && !place_complete[done_pick]));
    resolve_only_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(evict_result_valid && evicts_in_flight == '0));
 +  sweeps_within_places: assert property (@(posedge clk) disable iff (rst !== 1'b0) free_places >= PLACE_COUNT_W'(allocate) + PLACE_COUNT_W'(evict_taken));
  
@@ -816,7 +790,7 @@ build/sru_eco1/src/.
    endfunction
  
    // remap table model, each probe synonym a possible install
-@@ -1072,8 +1104,9 @@
+@@ -1077,8 +1109,9 @@
      accepted_probes++;
    endtask
  
@@ -828,7 +802,7 @@ build/sru_eco1/src/.
    task automatic take_evict_request();
      rm_set s;
      force_t f;
-@@ -1081,6 +1114,7 @@
+@@ -1086,6 +1119,7 @@
      evict_order.push_back('{due: 0, set_id: set_id_of(evict_cur.req.ppn), index: s.evict_base + s.evicts.size()});
      s.evicts.push_back(evict_cur.req);
      s.evict_accept.push_back(cycle);
@@ -836,7 +810,7 @@ build/sru_eco1/src/.
      if (evict_cur.tag != 0) evict_accepted[evict_cur.tag] = cycle;
      if (evict_order.size() > 6) begin
        f = evict_order.pop_front();
-@@ -1635,6 +1669,18 @@
+@@ -1640,6 +1674,18 @@
      return tag;
    endfunction
  
@@ -855,7 +829,7 @@ build/sru_eco1/src/.
    task automatic wait_fill(int tag, output fill_rsp_t rsp);
      int waited = 0;
      while (!fill_answer.exists(tag) && waited < 20000) begin
-@@ -2021,7 +2067,13 @@
+@@ -2040,7 +2086,13 @@
      finish_run("busy_half");
    end
  
@@ -872,7 +846,7 @@ build/sru_eco1/src/.
      finish_run(test_name());
 --- a/tb/sru_tb_tests.svh
 +++ b/tb/sru_tb_tests.svh
-@@ -1397,3 +1397,229 @@
+@@ -1403,3 +1403,229 @@
      drain(900);
      check_counters("busy half");
    endtask
