@@ -276,7 +276,11 @@ Installs and sweeps
 An install writes its row unconditionally, replacing any entry there. It is
 dropped instead, and counted in ``installs_dropped``, when its slot matches a
 valid sweep place in the cycle of the check, when a flush is in progress, or
-when the 4-entry install queue is full.
+when the 4-entry install queue is full. An install that is not dropped is
+written no later than 25 cycles after its probe's response becomes valid,
+and can be written before that response transfers. Installs go ahead of
+lookups, and a forced walker slot holds each of the at most four queued
+installs for up to 6 cycles.
 
 A sweep takes one of 8 places. The eviction port issues an eviction only
 while the free places exceed its evictions in flight, and an eviction that
@@ -294,7 +298,8 @@ Ordering
 --------
 
 Every port returns its responses in its own request order. Replays leave in
-probe-request order, and never before the response of their probe. Between
+probe-request order, and only after the edge at which their probe's response
+transfers. Between
 ports the order is free, with the exceptions in the table. Operations to one
 reverse-map bank take effect in grant order, and each sees every earlier
 operation to the same page.
@@ -313,8 +318,11 @@ operation to the same page.
      - They take effect in grant order, which need not be the order in which
        the ports accepted them. An L2 that needs an order waits for the
        first response before it sends the second. Evictions have no
-       response, so a fill may overtake an eviction of the same page. A fill
-       at a count of 64 is refused, which keeps the count in range.
+       response, so a fill may overtake an eviction of the same page. Unless
+       it waits for a sweep place (in ``sru_eco1`` also behind an eviction
+       that waits for one), an eviction takes effect within 10 cycles after
+       it reaches the head of its queue. A fill at a count of 64 is refused,
+       which keeps the count in range.
    * - operations to one reverse-map bank, other pages
      - One grant a cycle. The others wait in their queues and count as
        conflict stalls.
@@ -347,8 +355,9 @@ operation to the same page.
        forced walker holds back only the lookups and installs of its half.
    * - a CTRL write and traffic
      - The new enables take effect in the ``clk`` domain within 4 ``clk``
-       cycles after the ``reg_clk`` edge that writes CTRL. Operations in that
-       window may see either value.
+       cycles after the ``reg_clk`` edge that writes CTRL, which is no later
+       than the edge at which ``reg_ack`` rises. Operations in that window
+       may see either value.
    * - a reset and a register transfer
      - See Resets.
 
@@ -370,9 +379,9 @@ ports. A lookup port holds 4 requests and 8 responses, and a request issues
 only with a response credit, so a port whose responses are held stops
 accepting once its request queue is full.
 
-The reverse-map figure holds only while few probes find a synonym, about
-1.3% of them or fewer, because every synonym page later costs a sweep, and
-sweeps that hold the sweep places slow the eviction port. Throughput and
+These figures hold on uniformly random pages. The reverse-map figure falls
+once probes find synonyms, because every synonym page later costs a sweep,
+and sweeps that hold the sweep places slow the eviction port. Throughput and
 synonym rate below gives the figures and their cause.
 
 Backpressure on a response stalls only that port. A held ``replay_ready``
@@ -384,16 +393,21 @@ so with 8 sweeps running the eviction port stops until one of them ends.
 Throughput and synonym rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives both figures for the testbench's workload run at five
-shares of probes under another virtual page (``+synonym_pct``), as the mean
-and range of seeds 1 to 3. The runs used the simulator of ``make bench`` on
-the frozen RTL of commit f028b1b, and ``tests/cases/throughput_sweep.sh``
-repeats them. Probes answered synonym are fewer than that share, because the
-page may be absent or under sweep, and some occur even at 0 after fills under
-the second name. The counts are those of the same runs over the 4,000-cycle
-window of the figures.
+The testbench's workload run saturates every port. After 800 cycles it
+measures a window of 4,000 cycles with a share of the probes under a second
+virtual page (``+synonym_pct``, 0 by default), then sets that share to
+``+steady_synonym_pct`` (5 by default) and measures a second window of
+4,000 cycles that starts 20,000 cycles later, once the pages that synonym
+probes mark have built up. A probe under a second virtual page names a page
+of which the L2 holds lines, as a core that shares a resident page would.
+Fills name the second virtual page in 3% of cases, so a few probes are
+answered synonym even at 0. The share of probes answered synonym sets the
+reverse-map figure, and is given with every figure below. The figures are
+the mean and range of seeds 1 to 3 from ``tests/cases/throughput_sweep.sh``
+(``WINDOW=steady`` for the second window) on the simulator of ``make
+bench``, at commit 6e11345 for ``sru`` and ``sru_rm8``.
 
-.. list-table::
+.. list-table:: First window, ``sru``
    :header-rows: 1
 
    * - ``+synonym_pct``
@@ -405,148 +419,166 @@ window of the figures.
      - Places held
      - Binding resource
    * - 0
-     - 0.8%
-     - 3.266 (3.240 to 3.290)
-     - 2.748 (2.737 to 2.769)
-     - 883
-     - 124
-     - 1.9
+     - 0.9%
+     - 3.261 (3.244 to 3.283)
+     - 2.731 (2.716 to 2.754)
+     - 884
+     - 193
+     - 2.3
      - reverse-map banks
    * - 1
-     - 1.2%
-     - 3.251 (3.244 to 3.257)
-     - 2.684 (2.656 to 2.717)
-     - 817
-     - 448
-     - 2.7
-     - reverse-map banks
+     - 1.7%
+     - 3.261 (3.254 to 3.270)
+     - 2.572 (2.522 to 2.599)
+     - 715
+     - 1,000
+     - 4.1
+     - sweep places
    * - 2
-     - 1.3%
-     - 3.268 (3.256 to 3.282)
-     - 2.663 (2.589 to 2.705)
-     - 830
-     - 517
-     - 3.1
-     - reverse-map banks
+     - 2.5%
+     - 3.262 (3.236 to 3.299)
+     - 2.424 (2.401 to 2.439)
+     - 636
+     - 1,668
+     - 5.2
+     - sweep places
    * - 5
-     - 2.4%
-     - 3.258 (3.251 to 3.261)
-     - 2.511 (2.441 to 2.547)
-     - 703
-     - 1,254
-     - 4.5
+     - 6.0%
+     - 3.240 (3.222 to 3.257)
+     - 2.203 (2.199 to 2.209)
+     - 454
+     - 2,734
+     - 6.4
      - sweep places
    * - 10
-     - 3.9%
-     - 3.243 (3.233 to 3.250)
-     - 2.416 (2.390 to 2.455)
-     - 626
-     - 1,712
-     - 5.2
+     - 10.7%
+     - 3.225 (3.200 to 3.238)
+     - 2.064 (2.059 to 2.075)
+     - 360
+     - 3,383
+     - 7.2
      - sweep places
 
 L2 conflict stalls are the cycles in which the fill, probe or eviction port
 was not ready while its queue head waited for a bank grant. Sweep place
 waits are the cycles in which a head held no credit, which is the sum of the
 not-ready cycles of all seven request ports less the ``conflict_stalls``
-counter. The waits were at the eviction port, whose not-ready cycles less
-the waits came to 130 to 300, close to the 240 to 300 of the fill and probe
-ports. The probe port therefore never waited for a replay place, and
-``installs_dropped`` stayed at 0 or 1 in every run. Places held is the mean
-of ``sweeps_started`` less ``sweeps_done``, sampled about every 170 cycles.
+counter. The waits were at the eviction port. Places held is the mean of
+``sweeps_started`` less ``sweeps_done``, sampled about every 170 cycles.
 Lookups are bound by remap-bank conflicts at every rate, with about 3,000
-not-ready cycles over the four ports.
+not-ready cycles over the four ports, and ``installs_dropped`` stayed at 0
+or 1 in every run.
 
-From 16 sweeps started in the window at 0 to 45 at 10, each held its place
-for about 470 cycles, nearly twice the 256-cycle minimum, because the walker
-gets a remap bank only in cycles that lookups leave idle. The eviction port
-also reserves a place for each eviction from its grant until its bank
-resolves it, about four cycles, so with P places held it issues at most
-(8 - P) / 4 evictions a cycle. Bank conflicts alone would leave about 2.78
-operations a cycle, and the sweep place waits take the figure below 2.6 once
-more than about 1.3% of probes are answered synonym. Every run met 2.6 at a
-``+synonym_pct`` of 1 or less, one of three fell short at 2, and none met it
-at 5 or 10. The sign-off run of the testbench, built with Verilator, draws
-other random traffic and gave 3.276 and 2.671 for seed 1 at 1%.
+A sweep holds its place for about 460 cycles, nearly twice the 256-cycle
+minimum, because the walker gets a remap bank only in cycles that lookups
+leave idle. The eviction port also reserves a place for each eviction from
+its grant until its bank resolves it, about four cycles, so with P places
+held it issues at most (8 - P) / 4 evictions a cycle. Bank conflicts alone
+would leave about 2.78 operations a cycle. ``sru`` therefore meets 2.6 on
+uniformly random pages and falls below it once more than about 1.5% of
+probes are answered synonym.
 
-The table's window starts about 800 cycles into the traffic, before the
-pages that synonym probes mark have built up. The workload run's second
-window measures 5% again 20,000 cycles after the switch, where the share
-answered synonym has climbed from under 3% to about 5.5%. There ``sru``
-gives 2.123 reverse-map operations a cycle on seed 1 with the simulator of
-``make bench`` (run r32) and 2.147 in sign-off's build of the testbench,
-and ``sru_rm8`` gives 2.044 in that build (CI run r34). A scratch copy of
-the testbench with its second window at 10% gave 2.058 to 2.075 for
-``sru`` (run r33). The table was not repeated in the steady state at the
-other rates. ``sru_eco1`` answers this shortfall (Targets of ``sru_eco1``).
+.. list-table:: Second window, reverse-map operations a cycle and share answered synonym
+   :header-rows: 1
+
+   * - ``+steady_synonym_pct``
+     - ``sru``
+     - ``sru_rm8``
+     - ``sru_eco1``
+   * - 1
+     - 2.299 (2.263 to 2.345), 2.4%
+     - 2.214 (2.178 to 2.243), 2.6%
+     - 2.770 (2.765 to 2.779), 1.8%
+   * - 2
+     - 2.195 (2.183 to 2.213), 3.2%
+     - 2.134 (2.122 to 2.144), 3.1%
+     - 2.760 (2.752 to 2.770), 2.8%
+   * - 3
+     - 2.156 (2.130 to 2.201), 4.1%
+     - 2.063 (2.056 to 2.076), 4.1%
+     - 2.757 (2.748 to 2.770), 3.7%
+   * - 4
+     - 2.110 (2.098 to 2.128), 5.8%
+     - 2.030 (2.009 to 2.045), 5.6%
+     - 2.758 (2.743 to 2.771), 4.6%
+   * - 5
+     - 2.132 (2.122 to 2.139), 6.3%
+     - 2.012 (2.009 to 2.013), 6.3%
+     - 2.699 (2.679 to 2.717), 5.8%
+   * - 10
+     - 2.053 (2.041 to 2.065), 11.1%
+     - 1.955 (1.950 to 1.966), 11.9%
+     - 2.320 (2.319 to 2.321), 11.2%
+
+In the second window every place of ``sru`` and ``sru_rm8`` is held for
+most of the window (6.9 of 8 at 5%), and both stay below their reverse-map
+targets at every rate from 1 on. ``sru_eco1`` holds 22.7 of its 28 places
+at 5% and 27.4 at 10%, where the places bind again. Lookups stay at 3.21 to
+3.26 a cycle at 16 banks and 2.53 to 2.61 at 8. Sign-off's build of the
+testbench draws other random traffic, and gives ``sru`` 2.781 in the first
+window and 2.085 in the second on seed 1, and ``sru_rm8`` 2.490 and 2.005.
 
 Throughput at 8 reverse-map banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative ``sru_rm8`` must sustain at least 2.5 lookups and 2.4
 reverse-map operations a cycle on the same workload, with the same lookup
-latency of 6 cycles. The table gives the workload run of the testbench at
-both sizes, built with Verilator from one bench and the RTL of commit
-5872651, which has the stacked-half rules, as the mean and range of seeds 1
-to 3. The lookup latency was 6 cycles in every run.
+latency of 6 cycles. The table gives its first window as above. The lookup
+latency was 6 cycles in every run.
 
-.. list-table::
+.. list-table:: First window, ``sru_rm8``
    :header-rows: 1
 
    * - ``+synonym_pct``
-     - Lookups a cycle, 16
-     - Lookups a cycle, 8
-     - Reverse-map operations a cycle, 16
-     - Reverse-map operations a cycle, 8
-     - Sweep place waits, 16
-     - Sweep place waits, 8
-     - Places held, 16
-     - Places held, 8
+     - Answered synonym
+     - Lookups a cycle
+     - Reverse-map operations a cycle
+     - L2 conflict stalls
+     - Sweep place waits
+     - Places held
    * - 0
-     - 3.268 (3.255 to 3.275)
-     - 2.636 (2.627 to 2.647)
-     - 2.751 (2.706 to 2.781)
-     - 2.499 (2.490 to 2.505)
-     - 152
-     - 4
-     - 1.7
-     - 1.0
+     - 0.7%
+     - 2.601 (2.580 to 2.612)
+     - 2.491 (2.478 to 2.498)
+     - 2,007
+     - 27
+     - 1.6
    * - 1
-     - 3.272 (3.268 to 3.276)
-     - 2.615 (2.598 to 2.634)
-     - 2.694 (2.671 to 2.723)
-     - 2.498 (2.495 to 2.502)
-     - 389
-     - 12
-     - 2.7
-     - 1.0
-   * - 2
-     - 3.258 (3.252 to 3.264)
-     - 2.599 (2.589 to 2.614)
-     - 2.675 (2.627 to 2.752)
-     - 2.490 (2.486 to 2.497)
-     - 468
-     - 93
-     - 2.8
-     - 1.8
-   * - 5
-     - 3.260 (3.253 to 3.269)
-     - 2.600 (2.576 to 2.617)
-     - 2.548 (2.522 to 2.580)
-     - 2.431 (2.425 to 2.436)
-     - 1,090
-     - 492
-     - 3.9
+     - 1.5%
+     - 2.608 (2.604 to 2.616)
+     - 2.434 (2.397 to 2.460)
+     - 1,893
+     - 370
      - 3.1
+   * - 2
+     - 2.8%
+     - 2.592 (2.564 to 2.612)
+     - 2.286 (2.216 to 2.342)
+     - 1,547
+     - 1,311
+     - 4.7
+   * - 5
+     - 5.9%
+     - 2.594 (2.592 to 2.596)
+     - 2.102 (2.080 to 2.115)
+     - 1,147
+     - 2,444
+     - 6.2
+   * - 10
+     - 11.0%
+     - 2.540 (2.525 to 2.550)
+     - 1.986 (1.974 to 1.992)
+     - 899
+     - 3,158
+     - 6.9
 
-Both figures meet the derivative's targets at every rate. Lookups stay close
-to the model's 2.617. The reverse-map operations are bound by bank
+Lookups meet 2.5 at every rate and stay close to the model's 2.617. On
+uniformly random pages the reverse-map operations are bound by bank
 conflicts, with about 2,000 L2 conflict stalls in the window against about
-840 at 16, and the sweep places cost little, because a walker that uses the
-idle half of each remap bank frees a place about as fast as at 16. Without
-the stacked rules the same runs gave 2.09 to 2.41 operations, with about 5.5
-places held and the eviction port waiting for a place in nearly half of the
-cycles from 1% on (run r29).
+880 at 16, and they meet 2.4. The stacked rules let a walker use the idle
+half of each remap bank, so a place is freed about as fast as at 16, but the
+8 places bind in the same way once about 1.5% of probes are answered
+synonym.
 
 Obligations of the neighbours
 -----------------------------
@@ -752,9 +784,11 @@ clock of a domain must run while its reset is low.
        and STATUS. CTRL is kept.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` periods
-     - ``reg_ack`` falls at once, CTRL returns to its reset value (so
-       ``synonym_enable`` goes to 1) and the register side forgets its
-       transfer. Traffic on the ``clk`` ports continues.
+     - ``reg_ack`` falls at once and the register side forgets its
+       transfer. CTRL returns to its reset value (``synonym_enable`` 1) at
+       the first ``reg_clk`` edge after ``reg_rst_n`` falls, and the ``clk``
+       domain sees it as it sees a CTRL write. Traffic on the ``clk`` ports
+       continues.
    * - both
      - both of the above
      - Everything is reset. The two may be released in any order.
@@ -784,9 +818,10 @@ by its master and served when the port becomes ready.
      - Outcome
    * - ``rst_n`` alone during a STATUS, counter or command access
      - The access waits until the ``clk`` domain is out of reset and then
-       completes once. A read returns the value after the reset. A command
-       write may take effect once or twice. ``reg_ack`` is never lost or
-       duplicated.
+       completes once. A read returns the value after the reset, or, when
+       the ``clk`` domain had already answered it, the value that the
+       register held then. A command write may take effect once or twice.
+       ``reg_ack`` is never lost or duplicated.
    * - ``rst_n`` alone during an ID or CTRL access
      - Not affected.
    * - ``reg_rst_n`` alone during any access
@@ -799,11 +834,12 @@ by its master and served when the port becomes ready.
 Eviction without a place reservation (``sru_eco1``)
 ---------------------------------------------------
 
-``sru_eco1`` is ``sru`` with 16 sweep places in place of 8 and a new
-eviction rule, made as a functional ECO of the released layout. Its ports,
-pins, payloads, registers and counters are those of ``sru``, and every rule
-above holds for it except the ones in this section. Where a rule above
-names 8 places, ``sru_eco1`` has 16.
+``sru_eco1`` is ``sru`` with 28 sweep places in place of 8 and a new
+eviction rule, made as a functional ECO of ``sru`` and laid out at its
+outline, pins and abstract. Its ports, pins, payloads, registers and
+counters are those of ``sru``, and every rule above holds for it except the
+ones in this section. Where a rule above names 8 places, ``sru_eco1`` has
+28.
 
 The eviction port issues its queue head without a sweep-place credit. The
 bank decides, when it applies the eviction, whether a sweep can start.
@@ -826,7 +862,7 @@ A place is free for this decision when it is not valid, no sweep decided
 earlier has taken it, and the eviction that the banks decided in the cycle
 before has not claimed it. That eviction claims a place whatever its outcome,
 because its outcome comes too late to be counted. Two evictions therefore
-never take the last place, and the unit never holds more than 16 sweeps. An
+never take the last place, and the unit never holds more than 28 sweeps. An
 eviction can be answered not done while the last place is still free, in the
 cycle after another eviction was decided.
 
@@ -880,17 +916,17 @@ Targets of ``sru_eco1``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every target of ``sru`` holds for ``sru_eco1``. On the workload of the
-testbench it must also meet the following.
+testbench (Throughput and synonym rate) it must also meet the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Bound
-   * - reverse-map operations a cycle at ``+synonym_pct`` 5, each of seeds
-       1 to 3
+   * - reverse-map operations a cycle in the second window at
+       ``+steady_synonym_pct`` 5, each of seeds 1 to 3
      - at least 2.6
-   * - reverse-map operations a cycle at 10
+   * - the same at 10
      - recorded, with its binding resource
    * - lookups a cycle at every rate from 0 to 10
      - at least 3.0
