@@ -741,11 +741,11 @@ class SweepResult:
 BENCH_COUNTS = (
     "reverse_ops_per_cycle", "lookups_per_cycle", "fills", "fill_refusals", "probe_answers",
     "probe_synonyms", "evictions", "sweeps_started", "sweep_places_held", "credit_waits",
-    "fill_not_ready", "probe_not_ready", "evict_not_ready",
+    "fill_not_ready", "probe_not_ready", "evict_not_ready", "window_cycles", "probes",
 )
 
 
-def read_bench(folder):
+def read_bench(folder, window="early"):
     """Workload runs of throughput_sweep.sh that passed, by rate and seed."""
     runs = {}
     for line in open(f"{folder}/runs.txt"):
@@ -758,9 +758,17 @@ def read_bench(folder):
             words = entry.split()
             if len(words) == 3 and words[0] in ("COUNT", "FIGURE"):
                 counts[words[1]] = float(words[2])
-        missing = [name for name in BENCH_COUNTS if name not in counts]
+        # a steady run reports its counts in the second window, whose figures carry the rate
+        if window == "steady":
+            for figure in ("reverse_ops_per_cycle", "lookups_per_cycle"):
+                counts[figure] = counts.pop(f"{figure}_syn{rate}", None)
+        missing = [name for name in BENCH_COUNTS if counts.get(name) is None]
         if missing:
             raise ValueError(f"{log}: passed without {', '.join(missing)}")
+        operations = (counts["fills"] + counts["probes"] + counts["evictions"]) / counts["window_cycles"]
+        if abs(operations - counts["reverse_ops_per_cycle"]) > 0.0005 + 1e-9:
+            raise ValueError(f"{log}: counts give {operations:.3f} operations a cycle, "
+                             f"the figure {counts['reverse_ops_per_cycle']:.3f}")
         runs[(int(rate), int(seed))] = BenchRun(int(rate), int(seed), counts)
     return runs
 
@@ -1026,6 +1034,10 @@ CANDIDATES = (
     SweepRules("D, A and C16", reserve=False, walk_force=16),
     SweepRules("D, A and B12", reserve=False, places=12),
     SweepRules("D, B12 and stage 2", places=12, resolve=2),
+    SweepRules("A, 16 places", reserve=False, places=16),
+    SweepRules("A, 24 places", reserve=False, places=24),
+    SweepRules("A, 28 places", reserve=False, places=28),
+    SweepRules("A, 32 places", reserve=False, places=32),
 )
 
 
@@ -1058,19 +1070,25 @@ def bench_table(bench, cycles, warmup, jobs):
     print(f"bench over model: mean {sum(ratios) / len(ratios):.3f}, {min(ratios):.3f} to {max(ratios):.3f}")
 
 
-def candidate_table(bench, cycles, warmup, jobs, trials):
+def candidate_table(bench, cycles, warmup, jobs, trials, names=(), window="early"):
     keys = sorted(bench)
     rates = sorted({rate for rate, _ in keys})
-    cases = [(rules, bench[key].workload, cycles, warmup, key[1]) for rules in CANDIDATES for key in keys]
+    chosen = [rules for rules in CANDIDATES if not names or rules.name in names]
+    trial_runs = [(name, read_bench(folder, window)) for name, folder in trials]
+    cases = [(rules, bench[key].workload, cycles, warmup, key[1]) for rules in chosen for key in keys]
+    own = [(index, key) for index, (_, trial) in enumerate(trial_runs) for key in sorted(trial)]
+    cases += [(next(r for r in CANDIDATES if r.name == trial_runs[index][0]), trial_runs[index][1][key].workload,
+               cycles, warmup, key[1]) for index, key in own]
     results = iter(run_cases(cases, jobs))
-    table = {(rules.name, key): next(results) for rules in CANDIDATES for key in keys}
+    table = {(rules.name, key): next(results) for rules in chosen for key in keys}
+    own_table = {item: next(results) for item in own}
 
     def mean(values):
         return sum(values) / len(values)
 
     print(f"{'candidate':>30} {'rate':>4}  by seed               mean  lookups  held  evictions  sweeps  length"
           f"  waits  not done  retries")
-    for rules in CANDIDATES:
+    for rules in chosen:
         for rate in rates:
             results = [table[(rules.name, key)] for key in keys if key[0] == rate]
             print(f"{rules.name:>30} {rate:>4}  " + " ".join(f"{r.operations:.3f}" for r in results)
@@ -1081,19 +1099,30 @@ def candidate_table(bench, cycles, warmup, jobs, trials):
                   f" {mean([r.retries for r in results]):>8.0f}")
 
     # candidates built as trial RTL, against their own bench runs
-    for name, folder in trials:
-        rules = next(r for r in CANDIDATES if r.name == name)
-        trial = read_bench(folder)
+    # the model on the release's shares, then on the trial's own
+    for index, (name, trial) in enumerate(trial_runs):
         print()
-        print(f"{name}: rate, seed, bench, model, ratio, places held (bench, model), sweeps (bench, model)")
+        print(f"{name}: rate, seed, bench, model, ratio, held (bench, model), sweeps (bench, model),"
+              f" waits (bench, model), binding (bench, model), then on the trial's own shares"
+              f" model, ratio, held, sweeps, waits, binding, sweep share")
         for key in sorted(trial):
-            if key not in bench:
-                continue
             run = trial[key]
-            result = table[(name, key)]
-            print(f"{key[0]:>4} {key[1]:>4} {run.operations:>6.3f} {result.operations:>6.3f}"
-                  f" {run.operations / result.operations:>6.3f} {run.counts['sweep_places_held']:>5.2f}"
-                  f" {result.places_held:>5.2f} {run.counts['sweeps_started']:>4.0f} {result.sweeps:>6.1f}")
+            binding = "sweep places" if run.place_waits > run.conflict_waits else "reverse-map banks"
+            line = f"{key[0]:>4} {key[1]:>4} {run.operations:>6.3f}"
+            result = table.get((name, key))
+            if result is None:
+                line += " " * 59
+            else:
+                line += (f" {result.operations:>6.3f} {run.operations / result.operations:>6.3f}"
+                         f" {run.counts['sweep_places_held']:>5.2f} {result.places_held:>5.2f}"
+                         f" {run.counts['sweeps_started']:>4.0f} {result.sweeps:>6.1f}"
+                         f" {run.place_waits:>5.0f} {result.place_waits:>5.0f}")
+                line += f" {binding[:5]:>5} {result.binding[:5]:>5}"
+            result = own_table[(index, key)]
+            line += (f" | {result.operations:>6.3f} {run.operations / result.operations:>6.3f}"
+                     f" {result.places_held:>5.2f} {result.sweeps:>6.1f} {result.place_waits:>5.0f}"
+                     f" {result.binding[:5]:>5} {run.workload.sweep_share:.4f}")
+            print(line)
 
 
 def main():
@@ -1107,13 +1136,17 @@ def main():
     parser.add_argument("--trial", action="append", default=[], metavar="NAME=DIR",
                         help="bench runs of a candidate's trial RTL, compared with its model figures")
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--window", choices=("early", "steady"), default="early",
+                        help="window of the bench runs, as WINDOW of the sweep script")
+    parser.add_argument("--rules", action="append", default=[], metavar="NAME",
+                        help="run only these candidates")
     args = parser.parse_args()
 
     if args.bench:
-        bench = read_bench(args.bench)
+        bench = read_bench(args.bench, args.window)
         if args.candidates:
             trials = [tuple(item.split("=", 1)) for item in args.trial]
-            candidate_table(bench, args.cycles, args.warmup, args.jobs, trials)
+            candidate_table(bench, args.cycles, args.warmup, args.jobs, trials, args.rules, args.window)
         else:
             bench_table(bench, args.cycles, args.warmup, args.jobs)
         return
