@@ -73,6 +73,15 @@ global_route -start_incremental
 # resized ones are legalized.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations {*}$::env(SRU_REPAIR_TIMING_ARGS)
+
+# setup spent by the hold buffers
+# A design that sets SRU_ECO_SETUP_AFTER_HOLD repairs setup again, keeping
+# every buffer, since hold buffers on its port inputs took the last setup
+# margin (sru_eco1, run r36).
+if {[info exists ::env(SRU_ECO_SETUP_AFTER_HOLD)]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations {*}$::env(SRU_REPAIR_TIMING_ARGS)
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
