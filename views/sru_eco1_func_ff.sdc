@@ -30,40 +30,40 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: west edge, load-store unit
-# clk reaches the register nearest its mean clock arrival (u_rm_xbar.gen_rm_bank[2].u_rm_bank.gen_slot[0].data[45]$_DFF_P_/CLK)
-# at 199.953 ps early and 231.117 ps late at the FF corner.
+# clk reaches the register nearest its mean clock arrival (gen_lookup[2].u_lookup_port.held[35]$_DFF_P_/CLK)
+# at 203.162 ps early and 234.292 ps late at the FF corner.
 set west_inputs [get_ports -filter "direction == input" {lookup* replay*}]
 set west_outputs [get_ports -filter "direction == output" {lookup* replay*}]
-set_input_delay -clock clk -max 571.117 $west_inputs
-set_input_delay -clock clk -min 199.953 $west_inputs
-set_output_delay -clock clk -max 108.883 $west_outputs
-set_output_delay -clock clk -min -199.953 $west_outputs
+set_input_delay -clock clk -max 574.292 $west_inputs
+set_input_delay -clock clk -min 203.162 $west_inputs
+set_output_delay -clock clk -max 105.708 $west_outputs
+set_output_delay -clock clk -min -203.162 $west_outputs
 
 # clk: east edge, L2 controller
 set east_inputs [get_ports -filter "direction == input" {fill* probe* evict*}]
 set east_outputs [get_ports -filter "direction == output" {fill* probe* evict*}]
-set_input_delay -clock clk -max 651.117 $east_inputs
-set_input_delay -clock clk -min 199.953 $east_inputs
-set_output_delay -clock clk -max 188.883 $east_outputs
-set_output_delay -clock clk -min -199.953 $east_outputs
+set_input_delay -clock clk -max 654.292 $east_inputs
+set_input_delay -clock clk -min 203.162 $east_inputs
+set_output_delay -clock clk -max 185.708 $east_outputs
+set_output_delay -clock clk -min -203.162 $east_outputs
 
 # clk: scan chains 0 to 10
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 654.617 $core_scan_inputs
-set_input_delay -clock clk -min 199.953 $core_scan_inputs
-set_output_delay -clock clk -max 192.383 $core_scan_outputs
-set_output_delay -clock clk -min -199.953 $core_scan_outputs
+set_input_delay -clock clk -max 657.792 $core_scan_inputs
+set_input_delay -clock clk -min 203.162 $core_scan_inputs
+set_output_delay -clock clk -max 189.208 $core_scan_outputs
+set_output_delay -clock clk -min -203.162 $core_scan_outputs
 
 # reg_clk: register port and scan chain 11
 # reg_clk reaches the register nearest its mean clock arrival (u_regs.transfer_clear$_SDFF_PP0_/CLK)
-# at 39.773 ps early and 46.686 ps late at the FF corner.
+# at 38.187 ps early and 44.953 ps late at the FF corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5046.686 $register_inputs
-set_input_delay -clock reg_clk -min 39.773 $register_inputs
-set_output_delay -clock reg_clk -max 4953.314 $register_outputs
-set_output_delay -clock reg_clk -min -39.773 $register_outputs
+set_input_delay -clock reg_clk -max 5044.953 $register_inputs
+set_input_delay -clock reg_clk -min 38.187 $register_inputs
+set_output_delay -clock reg_clk -max 4955.047 $register_outputs
+set_output_delay -clock reg_clk -min -38.187 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

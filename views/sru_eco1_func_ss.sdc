@@ -30,40 +30,40 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: west edge, load-store unit
-# clk reaches the register nearest its mean clock arrival (u_rm_xbar.gen_rm_bank[2].u_rm_bank.result_ppn[15]$_DFFE_PP_/CLK)
-# at 289.076 ps early and 337.356 ps late at the SS corner.
+# clk reaches the register nearest its mean clock arrival (u_install.replay_entries[446]$_DFFE_PP_/CLK)
+# at 292.327 ps early and 342.191 ps late at the SS corner.
 set west_inputs [get_ports -filter "direction == input" {lookup* replay*}]
 set west_outputs [get_ports -filter "direction == output" {lookup* replay*}]
-set_input_delay -clock clk -max 677.356 $west_inputs
-set_input_delay -clock clk -min 289.076 $west_inputs
-set_output_delay -clock clk -max 2.644 $west_outputs
-set_output_delay -clock clk -min -289.076 $west_outputs
+set_input_delay -clock clk -max 682.191 $west_inputs
+set_input_delay -clock clk -min 292.327 $west_inputs
+set_output_delay -clock clk -max -2.191 $west_outputs
+set_output_delay -clock clk -min -292.327 $west_outputs
 
 # clk: east edge, L2 controller
 set east_inputs [get_ports -filter "direction == input" {fill* probe* evict*}]
 set east_outputs [get_ports -filter "direction == output" {fill* probe* evict*}]
-set_input_delay -clock clk -max 757.356 $east_inputs
-set_input_delay -clock clk -min 289.076 $east_inputs
-set_output_delay -clock clk -max 82.644 $east_outputs
-set_output_delay -clock clk -min -289.076 $east_outputs
+set_input_delay -clock clk -max 762.191 $east_inputs
+set_input_delay -clock clk -min 292.327 $east_inputs
+set_output_delay -clock clk -max 77.809 $east_outputs
+set_output_delay -clock clk -min -292.327 $east_outputs
 
 # clk: scan chains 0 to 10
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 760.856 $core_scan_inputs
-set_input_delay -clock clk -min 289.076 $core_scan_inputs
-set_output_delay -clock clk -max 86.144 $core_scan_outputs
-set_output_delay -clock clk -min -289.076 $core_scan_outputs
+set_input_delay -clock clk -max 765.691 $core_scan_inputs
+set_input_delay -clock clk -min 292.327 $core_scan_inputs
+set_output_delay -clock clk -max 81.309 $core_scan_outputs
+set_output_delay -clock clk -min -292.327 $core_scan_outputs
 
 # reg_clk: register port and scan chain 11
 # reg_clk reaches the register nearest its mean clock arrival (u_regs.transfer_clear$_SDFF_PP0_/CLK)
-# at 65.192 ps early and 77.587 ps late at the SS corner.
+# at 61.946 ps early and 74.090 ps late at the SS corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5077.587 $register_inputs
-set_input_delay -clock reg_clk -min 65.192 $register_inputs
-set_output_delay -clock reg_clk -max 4922.413 $register_outputs
-set_output_delay -clock reg_clk -min -65.192 $register_outputs
+set_input_delay -clock reg_clk -max 5074.090 $register_inputs
+set_input_delay -clock reg_clk -min 61.946 $register_inputs
+set_output_delay -clock reg_clk -max 4925.910 $register_outputs
+set_output_delay -clock reg_clk -min -61.946 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

@@ -27,24 +27,24 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: functional ports and scan chains 0 to 10
-# clk reaches the register nearest its mean clock arrival (gen_lookup[0].u_lookup_port.fifo_count[0]$_SDFF_PP0_/CLK)
-# at 197.747 ps early and 226.677 ps late at the FF corner.
+# clk reaches the register nearest its mean clock arrival (gen_lookup[3].u_lookup_port.fifo_count[1]$_SDFF_PP0_/CLK)
+# at 205.209 ps early and 236.312 ps late at the FF corner.
 set core_inputs [get_ports -filter "direction == input" {lookup* replay* fill* probe* evict* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_outputs [get_ports -filter "direction == output" {lookup* replay* fill* probe* evict* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 5226.677 $core_inputs
-set_input_delay -clock clk -min 197.747 $core_inputs
-set_output_delay -clock clk -max 4773.323 $core_outputs
-set_output_delay -clock clk -min -197.747 $core_outputs
+set_input_delay -clock clk -max 5236.312 $core_inputs
+set_input_delay -clock clk -min 205.209 $core_inputs
+set_output_delay -clock clk -max 4763.688 $core_outputs
+set_output_delay -clock clk -min -205.209 $core_outputs
 
 # reg_clk: register port and scan chain 11
-# reg_clk reaches the register nearest its mean clock arrival (u_regs.xreq$_SDFFE_PP0P_/CLK)
-# at 13.698 ps early and 16.378 ps late at the FF corner.
+# reg_clk reaches the register nearest its mean clock arrival (u_regs.ack_q$_SDFFE_PP0P_/CLK)
+# at 13.753 ps early and 16.393 ps late at the FF corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5016.378 $register_inputs
-set_input_delay -clock reg_clk -min 13.698 $register_inputs
-set_output_delay -clock reg_clk -max 4983.622 $register_outputs
-set_output_delay -clock reg_clk -min -13.698 $register_outputs
+set_input_delay -clock reg_clk -max 5016.393 $register_inputs
+set_input_delay -clock reg_clk -min 13.753 $register_inputs
+set_output_delay -clock reg_clk -max 4983.607 $register_outputs
+set_output_delay -clock reg_clk -min -13.753 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,

@@ -27,24 +27,24 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {fill* probe* evict*}]
 
 # clk: functional ports and scan chains 0 to 10
-# clk reaches the register nearest its mean clock arrival (gen_lookup[3].u_lookup_port.queue_tail[0]$_SDFFE_PP0P_/CLK)
-# at 288.053 ps early and 333.519 ps late at the SS corner.
+# clk reaches the register nearest its mean clock arrival (u_lookup_xbar.gen_remap_bank[2].u_remap_bank.done_row[6]$_SDFFE_PP0P_/CLK)
+# at 296.679 ps early and 342.930 ps late at the SS corner.
 set core_inputs [get_ports -filter "direction == input" {lookup* replay* fill* probe* evict* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_outputs [get_ports -filter "direction == output" {lookup* replay* fill* probe* evict* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay -clock clk -max 5333.519 $core_inputs
-set_input_delay -clock clk -min 288.053 $core_inputs
-set_output_delay -clock clk -max 4666.481 $core_outputs
-set_output_delay -clock clk -min -288.053 $core_outputs
+set_input_delay -clock clk -max 5342.930 $core_inputs
+set_input_delay -clock clk -min 296.679 $core_inputs
+set_output_delay -clock clk -max 4657.070 $core_outputs
+set_output_delay -clock clk -min -296.679 $core_outputs
 
 # reg_clk: register port and scan chain 11
-# reg_clk reaches the register nearest its mean clock arrival (u_regs.xreq$_SDFFE_PP0P_/CLK)
-# at 20.487 ps early and 24.856 ps late at the SS corner.
+# reg_clk reaches the register nearest its mean clock arrival (u_regs.ack_q$_SDFFE_PP0P_/CLK)
+# at 20.661 ps early and 25.026 ps late at the SS corner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[11]}]
-set_input_delay -clock reg_clk -max 5024.856 $register_inputs
-set_input_delay -clock reg_clk -min 20.487 $register_inputs
-set_output_delay -clock reg_clk -max 4975.144 $register_outputs
-set_output_delay -clock reg_clk -min -20.487 $register_outputs
+set_input_delay -clock reg_clk -max 5025.026 $register_inputs
+set_input_delay -clock reg_clk -min 20.661 $register_inputs
+set_output_delay -clock reg_clk -max 4974.974 $register_outputs
+set_output_delay -clock reg_clk -min -20.661 $register_outputs
 
 # rst_n asserts asynchronously and is released through a two-flop
 # synchronizer. Its assertion must reach the synchronizer and, through it,
