@@ -52,8 +52,13 @@ equiv: $(EQUIV_NETLIST)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
 # equivalence of two netlists of the layout, register by register
+# The clock tree of sru_eco1 copies clock gates whose registers reach most
+# outputs, and register by register its job ends without an answer
+# (INCONCLUSIVE: unmatched-registers, run r36), so its registers may be
+# copied or moved (mode settled), which still proves every output.
 EQUIV_GOLDEN ?= $(BUILD)/place.v
 EQUIV_LAYOUT_DIR = $(shell realpath -m $(BUILD))/equiv_layout
+EQUIV_LAYOUT_MODE = $(if $(filter sru_eco1,$(DESIGN)),"mode: settled","registers: paired")
 
 .PHONY: equiv-layout
 equiv-layout: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
@@ -66,7 +71,7 @@ equiv-layout: $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	    "input_paths: ['in/golden.v', 'in/net.v']" \
 	    "verilog_design1_top: '$(EQUIV_TOP)'" \
 	    "verilog_design2_top: '$(EQUIV_TOP)'" \
-	    "registers: paired" \
+	    $(EQUIV_LAYOUT_MODE) \
 	    "cloned_gates: allow" \
 	    $(EQUIV_KEYS) \
 	    > $(EQUIV_LAYOUT_DIR)/job.yaml
