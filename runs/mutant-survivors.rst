@@ -372,3 +372,46 @@ specification lets a test check:
 * 92 clears half 0 of reverse-map bank 7 in the second half of init rather
   than the first, so every row is zero before init ends, as with the
   init-order mutant answered by ``mutant-proof-103``.
+
+Draw on ``sru_eco1`` with 28 places
+-----------------------------------
+
+Raising the places of ``sru_eco1`` to 28 (run r36) changed its logic and
+with it the mutant draw. Sign-off's mutant check caught 28 of 30 and 16 of
+20 in control logic, with one more proved equivalent, above its bars of 26
+and 14. No test was written for the survivors in run r36, and they stand
+here as found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Change
+   * - 21
+     - all
+     - ``sru_remap_bank.sv:173``, bit 0 of remap bank 7's read data stuck
+       at 1 in the lookup's compare of an entry's slot with the sweep places
+   * - 27
+     - all
+     - ``sru_rm_bank.sv:199``, bit 1 of reverse-map bank 3's ``source``
+       stuck at 0
+   * - 97
+     - control
+     - ``sru_sweep.sv:129``, bit 3 of walker 3's visit count of place 18
+       inverted
+   * - 99
+     - control
+     - ``sru_sweep.sv:134``, ``!walker_complete[i][w]`` stuck at 1 in the
+       visit count of place 10
+   * - 106
+     - control
+     - ``sru_rm_xbar.sv:284``, the reset of ``probe_sent`` stuck at 0
+   * - 109
+     - control
+     - ``sru_init.sv:36``, bit 4 of ``init_row``'s reset value inverted
+
+Mutant 109 starts init at another row, like the init-order mutant that
+``mutant-proof-103`` answered on ``sru``, but no proof was run for it.
+Whether each of the others changes what the interface specification lets
+a test see was not worked out.
