@@ -83,51 +83,66 @@ Clocks and resets
        ``reg_clk`` running.
 
 The insertion delay from the ``clk`` pin, with the late derate of the
-constraints, was measured on the routed layout of run r26 by
+constraints, is measured on each routed design by
 ``checks/insertion_delay.sh``. The macro clock pins, each behind its own
-clock gate, are clocked about 42 ps ahead of the flops at SS on purpose, so
-that the macros' 50 ps input hold time is met by the clock (block
-specification, Clocking). The flops' spread includes the register leaves
-that take input ports, which are aimed 20 ps ahead of the others.
+clock gate, are clocked ahead of the flops on purpose, so that the macros'
+50 ps input hold time is met by the clock (block specification, Clocking).
+The flops' spread includes the register leaves that take input ports, which
+are aimed 20 ps ahead of the others.
 
-.. list-table::
+.. list-table:: Insertion delay of ``clk``, worst and mean, in ps
    :header-rows: 1
 
-   * - Corner
-     - Sinks
-     - Worst
-     - Mean
-     - Earliest
-     - Spread
-   * - SS
-     - 17,598 flops
-     - 363.1 ps
-     - 327.8 ps
-     - 293.5 ps
-     - 69.6 ps
-   * - SS
-     - 40 macros
-     - 303.4 ps
-     - 285.3 ps
-     - 265.8 ps
-     - 37.6 ps
-   * - FF
-     - 17,598 flops
-     - 253.1 ps
-     - 220.4 ps
-     - 195.9 ps
-     - 57.3 ps
-   * - FF
-     - 40 macros
-     - 212.5 ps
-     - 193.7 ps
-     - 175.1 ps
-     - 37.4 ps
+   * - Design
+     - Flops, SS
+     - Macros, SS
+     - Flops, FF
+     - Macros, FF
+     - Run
+   * - ``sru``
+     - 367.9, 333.7
+     - 308.7, 292.1
+     - 260.1, 228.6
+     - 219.3, 202.3
+     - r28
+   * - ``sru_rm8``
+     - 352.3, 326.8
+     - 294.7, 284.0
+     - 246.6, 224.2
+     - 207.0, 195.8
+     - r30e
+   * - ``sru_eco1``
+     - 378.0, 341.4
+     - 329.5, 302.4
+     - 268.6, 234.6
+     - 234.9, 210.3
+     - r36
 
 The top balances the ``clk`` pin of each unit so that the mean arrival at
-the block's registers (327.9 ps at SS and 221.1 ps at FF, late) matches the
-arrival at the port registers of the load-store unit and the L2. The Liberty
-models carry the same insertion delay on their ``clk`` pin.
+the block's registers matches the arrival at the port registers of the
+load-store unit and the L2. Each delivered SDC names the register nearest
+that mean and gives its early and late arrival at its corner, and the
+Liberty models carry the same insertion delay on their ``clk`` pin.
+
+.. list-table:: Mean ``clk`` arrival at the block's registers, early and late, in ps
+   :header-rows: 1
+
+   * - Design
+     - SS
+     - FF
+   * - ``sru``
+     - 286.106, 334.337
+     - 197.635, 228.720
+   * - ``sru_rm8``
+     - 280.174, 327.238
+     - 193.586, 224.308
+   * - ``sru_eco1``
+     - 292.327, 342.191
+     - 203.162, 234.292
+
+The late arrivals at FF differ between the designs by up to 10.0 ps, more
+than the hold slack at FF of any of them (+4.9 to +5.2 ps), so a chip that
+replaces one design by another balances its clock again.
 
 At power-up both resets are applied together. They may be released in any
 order and need no synchronization at the top. Either reset may also be
@@ -187,8 +202,7 @@ have. The delivered SDCs (``views/sru_func_ss.sdc``, ``sru_func_ff.sdc``,
 ``sru_shift_ss.sdc`` and ``sru_shift_ff.sdc``) are generated from the routed
 block by ``views/delivered_sdc.tcl`` and carry the mean arrival as numbers:
 each names the register nearest the mean arrival and gives its early and late
-arrival at that corner (at SS 281.7 ps early and 327.9 ps late, at FF 190.2 ps
-and 221.1 ps for ``clk``, run r26). ``make check-delivered-sdc-ss`` and
+arrival at that corner (Clocks and resets). ``make check-delivered-sdc-ss`` and
 ``check-delivered-sdc-ff`` time the routed block with both SDCs and compare
 the worst setup and hold slack of every port, within 0.5 ps.
 
@@ -330,16 +344,49 @@ The block's supply is taken at the M9 feed points, which assume each rail's bump
 16 um pads, about 42 points per rail. A different bump pattern over the
 block requires the block's drop to be computed again.
 
-On the testbench's workload at the typical corner, sign-off measured
-192.4 mW (run r26): 150.5 mW for the 40 macros, of which 100 mW is the
-assumed 2.5 mW each and 50.5 mW their Liberty power, 14.1 mW in the clock
-network and 5.4 mW of leakage. Each macro is clocked only in the cycles that
-enable it, about a quarter of the cycles for a reverse-map way and three
-quarters for a remap bank on this workload. The macro Liberty charges
-1.345 pJ on each clock edge whatever the chip enable, so its clock pin
-accounts for about 44 mW of the 50.5 mW, and an idle compiled SRAM would
-cost less than this model says. The worst static drop was 1.82% (12.8 mV),
-with the M9 feed points held at the full supply. The block takes 3% of the supply for its own static drop on
+On the testbench's workload at the typical corner, sign-off measured the
+power below (with the 40 macros at their assumed 2.5 mW each plus their
+Liberty power). Each macro is clocked only in the cycles that enable it,
+about a quarter of the cycles for a reverse-map way and three quarters for
+a remap bank on this workload. The macro Liberty charges 1.345 pJ on each
+clock edge whatever the chip enable, so its clock pin accounts for most of
+the macros' Liberty power, and an idle compiled SRAM would cost less than
+this model says. The worst static drop is given with the M9 feed points
+held at the full supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Total
+     - Macros
+     - Clock network
+     - Leakage
+     - Worst static drop
+     - Run
+   * - ``sru``
+     - 194.3 mW
+     - 148.8 mW
+     - 14.8 mW
+     - 5.4 mW
+     - IR_SRU
+     - r36
+   * - ``sru_rm8``
+     - 188.0 mW
+     - 147.2 mW
+     - 13.4 mW
+     - 5.4 mW
+     - IR_RM8
+     - r36
+   * - ``sru_eco1``
+     - 207.2 mW
+     - 153.6 mW
+     - 18.0 mW
+     - 5.5 mW
+     - 2.24% (15.7 mV, VSS)
+     - r36
+
+The block takes 3% of the supply for its own static drop on
 each rail. Any drop in the top's grid and bumps ahead of those points adds
 to it, so the top must keep its own share within the chip's budget less this
 3%. Because the macro models carry no power of their own, both figures are
@@ -383,13 +430,15 @@ Throughput
 ----------
 
 The four lookup ports sustain about 3.25 lookups a cycle at every synonym
-rate. The fill, probe and eviction ports together sustain 2.6 operations a
-cycle only while no more than about 1.3% of probes are answered synonym, as
-in the testbench's workload with 1% of its probes under another virtual
-page. With more synonyms, sweeps hold more of the 8 sweep places, and the
+rate. On uniformly random pages the fill, probe and eviction ports together
+sustain about 2.73 operations a cycle. Once more than about 1.5% of probes
+are answered synonym (a core that misses under a second virtual page of a
+page that the L2 holds), sweeps hold more of the 8 sweep places, the
 eviction port issues fewer evictions and holds ``evict_req_ready`` low for
-longer. In the workload runs it was not ready in about 10% of cycles with no
-probes under another page and in 46% with 10% of them. The figures, the
+longer, and the figure falls below 2.6. In the workload runs the port was
+not ready in about 12% of the cycles on uniformly random pages and in 78%
+with 5% of probes under a second page in the steady state, where ``sru``
+gives about 2.13 operations a cycle and ``sru_eco1`` about 2.70. The figures, the
 counts behind them, their cause and the runs that produced them are given in
 the interface specification, section Throughput and synonym rate.
 
@@ -454,7 +503,7 @@ reverse-map banks).
 Functional ECO ``sru_eco1``
 ---------------------------
 
-``sru_eco1`` is ``sru`` with 16 sweep places and evictions that wait in the
+``sru_eco1`` is ``sru`` with 28 sweep places and evictions that wait in the
 port rather than reserve a place (interface specification, Eviction without
 a place reservation). Its outline, pins, pin order, layers, grid, clocks,
 modes and port budgets are those of ``sru``, and its abstract
@@ -462,16 +511,20 @@ modes and port budgets are those of ``sru``, and its abstract
 took ``sru`` of release 1.4 keeps its floorplan, its top-level routing to
 the block and its grid. The cell in every view is named ``sru``.
 
-The layout inside the outline is new (run r33), so a chip that takes
+The layout inside the outline is new (run r36), so a chip that takes
 ``sru_eco1`` in place of ``sru`` replaces these views: the GDS, the routed
 netlist and its SPEF, the four timing models and the four delivered SDCs,
 and the spare cell list, which names the spares of the new placement. The
 pin order file keeps every pin's edge, layer and place, and only its title
-line differs. The scan chains keep their ports and clocks, with 1,673 or
-1,674 flops on each of the 11 ``clk`` chains (1,593 or 1,594 in ``sru``)
+line differs. The scan chains keep their ports and clocks, with 1,770 or
+1,771 flops on each of the 11 ``clk`` chains (1,593 or 1,594 in ``sru``)
 and 51 on the ``reg_clk`` chain, so the chip's scan patterns are generated
-again from ``build/sru_eco1/scan_chains.txt``.
+again from ``build/sru_eco1/scan_chains.txt``. Its clock arrivals differ
+from those of ``sru`` (Clocks and resets), so the chip balances its clock
+again.
 
-The unit's throughput at 5% synonym probes rises from about 2.1 to about
-2.77 reverse-map operations a cycle on the testbench's workload, with the
-lookup figures and latency of ``sru``.
+In the steady state at 5% of probes under a second virtual page (5.8% of
+probes answered synonym) the unit gives about 2.70 reverse-map operations a
+cycle on the testbench's workload, against about 2.13 for ``sru``, with the
+lookup figures and latency of ``sru`` (interface specification, Throughput
+and synonym rate).

@@ -405,7 +405,8 @@ answered synonym even at 0. The share of probes answered synonym sets the
 reverse-map figure, and is given with every figure below. The figures are
 the mean and range of seeds 1 to 3 from ``tests/cases/throughput_sweep.sh``
 (``WINDOW=steady`` for the second window) on the simulator of ``make
-bench``, at commit 6e11345 for ``sru`` and ``sru_rm8``.
+bench``, at commit 6e11345 for ``sru`` and ``sru_rm8`` and at 23e72a9 for
+``sru_eco1``.
 
 .. list-table:: First window, ``sru``
    :header-rows: 1

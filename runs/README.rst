@@ -400,6 +400,36 @@ A record of each run that decided something follows the table.
      - 0
      - 16,546 (``sru_eco1``, sign-off)
      - `r35-release.rst`_
+   * - r36a
+     - ``sru_eco1`` with 32 sweep places, rebuilt at the frozen outline;
+       final; routed utilization 65.0%, on the bound
+     - +4.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 16 tracks on 15 gcell edges
+     - 0
+     - not recorded
+     - `r36-eco-places.rst`_
+   * - r36b
+     - ``sru_eco1`` with 28 places, every place gated, done pick
+       registered; final
+     - +5.7 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 20 tracks on 20 gcell edges
+     - 0
+     - not recorded
+     - `r36-eco-places.rst`_
+   * - r36c
+     - r36b with setup repaired again after the routed hold repair; whole
+       sign-off 30 passed, faults 10 of 12, then 11 of 12 with one open
+     - +17.7 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 20 tracks on 20 gcell edges
+     - 0
+     - 17,919 (sign-off)
+     - `r36-eco-places.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -495,3 +525,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r33-eco-layout.rst: r33-eco-layout.rst
 .. _r34-ci.rst: r34-ci.rst
 .. _r35-release.rst: r35-release.rst
+.. _r36-eco-places.rst: r36-eco-places.rst
