@@ -369,14 +369,14 @@ held at the full supply.
      - 148.8 mW
      - 14.8 mW
      - 5.4 mW
-     - IR_SRU
+     - 2.00% (14.0 mV, VSS)
      - r36
    * - ``sru_rm8``
      - 188.0 mW
      - 147.2 mW
      - 13.4 mW
      - 5.4 mW
-     - IR_RM8
+     - 2.25% (15.8 mV, VSS)
      - r36
    * - ``sru_eco1``
      - 207.2 mW

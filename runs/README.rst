@@ -430,6 +430,17 @@ A record of each run that decided something follows the table.
      - 0
      - 17,919 (sign-off)
      - `r36-eco-places.rst`_
+   * - r37
+     - ``sru`` at 816e407 from an empty build folder, layout byte for byte
+       release 1.5's; whole sign-off with --release, SIGNOFF PASS, every
+       own check and unit proof passed
+     - +13.4 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - not rerun
+     - 0
+     - 15,477 (sign-off)
+     - `r37-signoff.rst`_
 
 The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 
@@ -502,6 +513,17 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
      - 0
      - 11,681 (sign-off)
      - `r31-release.rst`_
+   * - r37
+     - at 816e407 from an empty build folder, layout byte for byte release
+       1.5's; whole sign-off with --release, SIGNOFF PASS, every own check
+       passed
+     - +16.5 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - not rerun
+     - 0
+     - 11,681 (sign-off)
+     - `r37-signoff.rst`_
 
 .. _r1-trial-synthesis.rst: r1-trial-synthesis.rst
 .. _r2-r3-placement.rst: r2-r3-placement.rst
@@ -526,3 +548,4 @@ The derivative ``sru_rm8`` (``RM_BANKS`` = 8) has runs of its own.
 .. _r34-ci.rst: r34-ci.rst
 .. _r35-release.rst: r35-release.rst
 .. _r36-eco-places.rst: r36-eco-places.rst
+.. _r37-signoff.rst: r37-signoff.rst
