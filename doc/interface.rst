@@ -911,7 +911,11 @@ No place is freed earlier, because the unit keeps no count of the remap
 entries that name a slot, and an install still in its queue can write an
 entry after the last visible one has been cleared. A place is therefore held
 for at least 256 cycles, and every install queued before the place became
-valid has left the install queue before the place is freed.
+valid has left the install queue before the place is freed. The sweep-done
+writer frees one place at a time, so a sweep that completes together with
+others ends up to 27 x 10 = 270 cycles later than the bounds of Installs and
+sweeps, within 17,422 cycles, or 17,934 cycles where every row of a
+saturated half holds an entry to clear.
 
 Targets of ``sru_eco1``
 ~~~~~~~~~~~~~~~~~~~~~~~

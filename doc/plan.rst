@@ -889,6 +889,22 @@ sweep-done writer picks the next complete place a cycle ahead of its
 request, which keeps the select over 28 places out of the bank arbiters'
 request path.
 
+Places that become valid between the same two row visits complete at the
+same visit, and the sweep-done writer frees one place at a time, so the last
+of 28 waits for 27 done writes. A done write takes at most 10 cycles from
+its request to the next one. The round robin and write-buffer credit of its
+bank grant the request within 5 cycles against fills, probes and evictions.
+The grant is followed by stage 1, stage 2, the bank's result register and
+the crossbar's result register, and the place is freed at the next edge,
+which also loads the next pick, so the pick adds no cycle. A sweep of
+``sru_eco1`` therefore ends up to 27 x 10 = 270 cycles later than the
+bounds derived above for one sweep, within 17,152 + 270 = 17,422 cycles, and
+within 17,664 + 270 = 17,934 cycles where every row of a saturated half must
+be cleared. The writer takes the lowest-numbered complete place first. A
+freed place can be picked again no sooner than 260 cycles later, or 261 when
+all 28 places were held, which is longer than the done writes left in the
+queue can take, so no other place goes ahead twice.
+
 The RTL and scripts of ``sru`` stay as they are, so that ``make`` rebuilds
 the released database byte for byte. The RTL change and the bench changes
 that it needs are the patch ``eco/sru_eco1.patch``, which ``make
