@@ -900,10 +900,11 @@ which also loads the next pick, so the pick adds no cycle. A sweep of
 ``sru_eco1`` therefore ends up to 27 x 10 = 270 cycles later than the
 bounds derived above for one sweep, within 17,152 + 270 = 17,422 cycles, and
 within 17,664 + 270 = 17,934 cycles where every row of a saturated half must
-be cleared. The writer takes the lowest-numbered complete place first. A
-freed place can be picked again no sooner than 260 cycles later, or 261 when
-all 28 places were held, which is longer than the done writes left in the
-queue can take, so no other place goes ahead twice.
+be cleared. The writer takes the lowest-numbered complete place first, and
+a freed place needs 256 row visits of every walker before it can be picked
+again. That takes at least 261 cycles when every place was held, and 259
+when another place was free, which leaves one place fewer to go ahead, so
+no more than 27 done writes go ahead of a sweep.
 
 The RTL and scripts of ``sru`` stay as they are, so that ``make`` rebuilds
 the released database byte for byte. The RTL change and the bench changes
